@@ -18,14 +18,17 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # Ties and synthesis buffers
 # ----------------------------------------------------------------------------
 
-# One tie cell for each constant input, so that no tie drives a long net.
-# The scan tie is left whole, because the stitching replaces it.
-repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
-repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
-
 # The buffers from synthesis are placed blind. The resizer puts back the
 # ones that placement shows are needed.
 remove_buffers
+
+# One tie cell for each constant input, so that no tie drives a long net.
+# This follows the buffer removal, which otherwise joins the split tie nets
+# again through the buffers between them: one tie cell drove 376 ranker
+# pins, with up to 2.6 ns of slew, when the ties were split first.
+# The scan tie is left whole, because the stitching replaces it.
+repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 # ----------------------------------------------------------------------------
 # Global placement

@@ -20,8 +20,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # M1 and M2 follow the rails. M5 to M7 carry signals as well, so their
-# straps are narrow. M8 and M9 carry power only, and the M9 straps are the
-# supply pins of the macro.
+# straps are narrow. M8 and M9 carry power only and are dense, so that both
+# supplies cross every register file on M8. The M9 straps are the supply
+# pins of the macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -29,8 +30,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.160 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 10.8 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 5.4  -offset 1.000
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 5.4  -offset 1.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -47,16 +48,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ----------------------------------------------------------------------------
 
 # The supply pins of the register files are M4 strips that run north to
-# south once the macros are turned. M6 straps cross them and join the core
-# M7 straps above. The core grid keeps out of the halo, which leaves the M5
-# tracks south of the macros to their pins.
+# south once the macros are turned. Wide M6 straps at the pitch of those
+# strips cross them, and M7 straps carry the current up to the core M8
+# straps, because the sparse core straps alone leave the lane tables with
+# several times the allowed drop. The core grid keeps out of the halo,
+# which leaves the M5 tracks south of the macros to their pins.
 define_pdn_grid -name register_files -macro -voltage_domains CORE \
   -cells {fakeregfile_32x46 fakeregfile_64x64} -halo {1.08 2.16 1.08 1.08}
 
-add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid register_files -layer M6 -width 0.544 -spacing 0.224 -pitch 1.536 -offset 0.2
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.160 -pitch 2.7   -offset 0.5
 
 add_pdn_connect -grid register_files -layers {M4 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 

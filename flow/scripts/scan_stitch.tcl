@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl : scan chains stitched by placement location
+# scan_stitch.tcl : scan chains stitched by clock branch and location
 # ============================================================================
 
 source flow/scripts/load.tcl
@@ -12,25 +12,28 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Scan flops by clock domain
+# Scan flops by clock domain and clock branch
 # ----------------------------------------------------------------------------
 
-# A flop is listed as {x y inst}, by the centre of its placed outline.
-set core_flops {}
-set apb_flops  {}
+# A flop is listed as {x y inst}, by the centre of its placed outline, under
+# the net on its clock pin: the free clock or the output of one clock gate.
+set core_branches {}
+set apb_branches  {}
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
   set clock [get_property [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] clocks]
   set inst  [sta::sta_to_db_inst $cell]
   set box   [$inst getBBox]
   set flop  [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  set branch [[[$inst findITerm CLK] getNet] getName]
   switch [get_name $clock] {
-    clk     { lappend core_flops $flop }
-    apb_clk { lappend apb_flops $flop }
+    clk     { dict lappend core_branches $branch $flop }
+    apb_clk { dict lappend apb_branches  $branch $flop }
     default { error "[get_full_name $cell] is clocked by '[get_name $clock]'" }
   }
 }
 
-# First stages of the synchronizers
+# First stages of the synchronizers, which both synchronizer modules name
+# meta
 set first_stages {}
 foreach cell [get_cells */meta*] {
   lappend first_stages [sta::sta_to_db_inst $cell]
@@ -40,16 +43,16 @@ foreach cell [get_cells */meta*] {
 # Chain order
 # ----------------------------------------------------------------------------
 
-# Bands of ten rows, taken in turn west to east and east to west
-proc snake {flops direction} {
-  set band_height 2700
+# Items {x y ...} in bands of the given height, taken in turn west to east
+# and east to west from the south
+proc snake {items band_height} {
   set bands {}
-  foreach flop $flops {
-    dict lappend bands [expr {[lindex $flop 1] / $band_height}] $flop
+  foreach item $items {
+    dict lappend bands [expr {[lindex $item 1] / $band_height}] $item
   }
   set order   {}
   set eastward 1
-  foreach band [lsort -integer -$direction [dict keys $bands]] {
+  foreach band [lsort -integer -increasing [dict keys $bands]] {
     set row [lsort -integer -index 0 [dict get $bands $band]]
     if {!$eastward} {
       set row [lreverse $row]
@@ -60,37 +63,57 @@ proc snake {flops direction} {
   return $order
 }
 
-# A chain runs north through the western half of its flops and back south
-# through the eastern half, so that it starts and ends by its pins on the
-# south edge. It never ends on the first stage of a synchronizer, whose
-# output would then reach a port.
-proc chain_order {flops} {
+# The flops of one clock branch follow each other in a chain, so that a
+# shift hop joins two flops of different branches only where one branch
+# ends. With the chains in placement order alone, most hops crossed
+# branches, and the skew between the branches took 5,490 hold buffers
+# after the clock tree (run r06). The branches are taken in the order of
+# their centres, and each branch's flops in bands of ten rows.
+proc branch_order {branches} {
+  set centres {}
+  dict for {branch flops} $branches {
+    set x 0
+    set y 0
+    foreach flop $flops {
+      set x [expr {$x + [lindex $flop 0]}]
+      set y [expr {$y + [lindex $flop 1]}]
+    }
+    set n [llength $flops]
+    lappend centres [list [expr {$x / $n}] [expr {$y / $n}] $branch]
+  }
+  set order {}
+  foreach centre [snake $centres [ord::microns_to_dbu 20.0]] {
+    lappend order {*}[snake [dict get $branches [lindex $centre 2]] [ord::microns_to_dbu 2.7]]
+  }
+  return $order
+}
+
+# A chain never ends on the first stage of a synchronizer, whose output
+# would then reach a port.
+proc chain_end {flops} {
   global first_stages
-  set flops [lsort -integer -index 0 $flops]
-  set half  [expr {[llength $flops] / 2}]
-  set order [concat [snake [lrange $flops 0 [expr {$half - 1}]] increasing] \
-                    [snake [lrange $flops $half end] decreasing]]
-  set last [expr {[llength $order] - 1}]
-  while {[lindex $order $last 2] in $first_stages} {
+  set last [expr {[llength $flops] - 1}]
+  while {[lindex $flops $last 2] in $first_stages} {
     incr last -1
   }
-  set tail  [lindex $order $last]
-  set order [lreplace $order $last $last]
-  lappend order $tail
-  return [lmap flop $order {lindex $flop 2}]
+  set tail  [lindex $flops $last]
+  set flops [lreplace $flops $last $last]
+  lappend flops $tail
+  return [lmap flop $flops {lindex $flop 2}]
 }
 
 # Eight balanced chains over the clk domain, each over one eighth of its
-# flops from west to east, and one chain over the apb_clk domain
-set core_flops [lsort -integer -index 0 $core_flops]
+# flops in branch order, and one chain over the apb_clk domain
+set core_flops [branch_order $core_branches]
 set count [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set first [expr {$chain * $count / 8}]
   set last  [expr {($chain + 1) * $count / 8 - 1}]
-  lappend chains [chain_order [lrange $core_flops $first $last]]
+  lappend chains [chain_end [lrange $core_flops $first $last]]
 }
-lappend chains [chain_order $apb_flops]
+lappend chains [chain_end [branch_order $apb_branches]]
+puts "Clock branches: [dict size $core_branches] of clk, [dict size $apb_branches] of apb_clk"
 
 # ----------------------------------------------------------------------------
 # Stitching
