@@ -13,6 +13,9 @@ out := build/eepp
 .PHONY: all synth floorplan place cells clean FORCE
 all: place
 
+# Verification and layout checks kept apart by subject
+include $(sort $(wildcard mk/*.mk))
+
 # A stage runs again only when the content of its inputs changes. Each
 # stage keeps a hash of its inputs, and the file is rewritten only when the
 # hash differs, so its date moves only then.
@@ -187,3 +190,33 @@ $(out)/grt.hash: $(out)/4_cts.odb flow/scripts/global_route.tcl $(stage_common) 
 
 $(out)/5_grt.odb: flow/scripts/global_route.tcl $(out)/grt.hash
 	$(openroad_stage)
+
+# ============================================================================
+# Detailed routing, final views and GDS
+# ============================================================================
+
+.PHONY: route final gds
+
+route: $(out)/5_route.odb
+
+$(out)/route.hash: $(out)/5_grt.odb flow/scripts/detail_route.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(out)/5_route.odb: flow/scripts/detail_route.tcl $(out)/route.hash
+	$(openroad_stage)
+
+final: $(out)/6_final.odb
+
+$(out)/final.hash: $(out)/5_route.odb flow/scripts/final.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(out)/6_final.odb: flow/scripts/final.tcl $(out)/final.hash
+	$(openroad_stage)
+
+# The GDS is streamed by the ORFS merge step from the final DEF, with the
+# cells' layouts merged in. The register files have no layout.
+gds: $(out)/6_final.gds
+
+$(out)/6_final.gds: $(out)/6_final.odb
+	rm -f $@
+	$(orfs) do-gds

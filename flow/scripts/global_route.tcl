@@ -49,6 +49,38 @@ if {[catch {
   error "global routing left overflow: $message"
 }
 
+# ----------------------------------------------------------------------------
+# Timing repair on global routing parasitics
+# ----------------------------------------------------------------------------
+
+# Setup read 36 ps worse on global routing parasitics than on the
+# placement estimate after the tree (run r06), so the repair is done again
+# here. Moved and new cells are legalized and their nets routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_iterations 20 -skip_buffer_removal -skip_last_gasp
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out/5_grt_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Diodes go in on the global routes, so that detailed routing starts with
+# them placed.
+global_route -start_incremental
+repair_antennas -iterations 5 -ratio_margin 20
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $out/5_grt_congestion_antenna.rpt
+check_placement -verbose
+
 write_guides $out/5_grt.guide
 write_db     $out/5_grt.odb
 
@@ -64,6 +96,7 @@ puts [format "setup TNS at SS (ps)  %10.1f" [sta::total_negative_slack -corner s
 puts [format "hold WNS at SS (ps)   %10.1f" [sta::worst_slack -corner ss -min]]
 puts [format "hold WNS at FF (ps)   %10.1f" [sta::worst_slack -corner ff -min]]
 puts [format "hold TNS at FF (ps)   %10.1f" [sta::total_negative_slack -corner ff -min]]
+report_design_area
 
 report_checks -path_delay max -corner ss -group_path_count 10 -format end
 report_checks -path_delay min -corner ff -group_path_count 10 -format end

@@ -1,0 +1,47 @@
+# ============================================================================
+# detail_route.tcl : detailed routing on the global routes, antenna repair
+# ============================================================================
+
+source flow/scripts/load.tcl
+read_db $out/5_grt.odb
+set_dont_use $dont_use
+
+set clock_tree_built 1
+read_sdc flow/constraints/eepp_func.sdc
+set_propagated_clock [all_clocks]
+
+if {![grt::have_routes]} {
+  error "the database holds no global routes"
+}
+
+# Signal nets stay on M2 to M7: M8 and M9 carry power only.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $out/5_route_drc.rpt \
+  -output_maze          $out/5_route_maze.log \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+# Each antenna repair costs another detailed route, so up to three rounds.
+set round 0
+while {[check_antennas -report_file $out/5_route_antennas.rpt] && $round < 3} {
+  repair_antennas -ratio_margin 10
+  global_connect
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -output_drc           $out/5_route_drc.rpt \
+    -verbose 1
+  incr round
+}
+check_antennas -report_file $out/5_route_antennas.rpt
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+
+report_design_area
+write_db $out/5_route.odb
