@@ -146,7 +146,9 @@ bench:
 early: $(out)/3_place.odb
 	signoff run $(signoff_config) --early $(out)/3_place.odb -j 4 --out build/signoff-early
 
-check-floorplan: $(out)/3_place.odb
+# The checks build nothing, so that a fault planted in a database is read
+# as it is. A missing database fails them.
+check-floorplan:
 	FLOORPLAN_ODB=$(out)/2_floorplan.odb PLACED_ODB=$(out)/3_place.odb \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
@@ -195,7 +197,7 @@ $(out)/5_grt.odb: flow/scripts/global_route.tcl $(out)/grt.hash
 # Detailed routing, final views and GDS
 # ============================================================================
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 route: $(out)/5_route.odb
 
@@ -205,9 +207,23 @@ $(out)/route.hash: $(out)/5_grt.odb flow/scripts/detail_route.tcl $(stage_common
 $(out)/5_route.odb: flow/scripts/detail_route.tcl $(out)/route.hash
 	$(openroad_stage)
 
+# The last violations are repaired on the routed database, and only the
+# nets of changed cells are routed again.
+eco: $(out)/5_eco.odb
+
+$(out)/5_route.spef: flow/scripts/extract.tcl $(out)/5_route.odb
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(out)/logs/5_extract.log $<
+
+$(out)/eco.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(out)/5_eco.odb: flow/scripts/eco.tcl $(out)/eco.hash
+	$(openroad_stage)
+
 final: $(out)/6_final.odb
 
-$(out)/final.hash: $(out)/5_route.odb flow/scripts/final.tcl $(stage_common) FORCE
+$(out)/final.hash: $(out)/5_eco.odb flow/scripts/final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(out)/6_final.odb: flow/scripts/final.tcl $(out)/final.hash
@@ -220,3 +236,26 @@ gds: $(out)/6_final.gds
 $(out)/6_final.gds: $(out)/6_final.odb
 	rm -f $@
 	$(orfs) do-gds
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: signoff check-final check-final-fault
+
+check-final:
+	FINAL_ODB=$(out)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_final.tcl
+
+# The final check must fail on a layout whose west port registers are
+# clocked late.
+check-final-fault: $(out)/6_final.odb
+	mkdir -p build/faults
+	SOURCE_ODB=$(out)/6_final.odb DAMAGED_ODB=build/faults/late_port_clock.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/faults/late_port_clock.tcl > build/faults/late.log 2>&1
+	! FINAL_ODB=build/faults/late_port_clock.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD) -exit -no_init -no_splash scripts/check_final.tcl > build/faults/check_final.log 2>&1
+	grep -q "FAIL  port_window" build/faults/check_final.log
+
+signoff:
+	scripts/signoff_steps.sh

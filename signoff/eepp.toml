@@ -83,3 +83,10 @@ build   = "openroad -exit -no_init -no_splash tests/faults/move_feed_pin.tcl"
 command = "make check-floorplan"
 says    = "FAIL  feed_offsets"
 needs   = ["build/eepp/2_floorplan.odb", "build/eepp/3_place.odb"]
+
+[[fault]]
+name    = "late_port_clock"
+build   = "openroad -exit -no_init -no_splash tests/faults/late_port_clock.tcl"
+command = "make check-final"
+says    = "FAIL  port_window"
+needs   = ["build/eepp/6_final.odb"]

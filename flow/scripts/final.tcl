@@ -3,8 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
-set stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_route"}]
-read_db $out/$stage.odb
+read_db $out/5_eco.odb
 
 # Fillers of the low-Vt flavour, which every row already holds. The cells'
 # Vt layers are not checked by the kit's deck.

@@ -1,0 +1,94 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source flow/scripts/load.tcl
+read_db $out/5_route.odb
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's extraction rules have one corner, which serves both.
+read_spef -corner ss $out/5_route.spef
+read_spef -corner ff $out/5_route.spef
+
+set clock_tree_built 1
+set scan_free 1
+read_sdc flow/constraints/eepp_func.sdc
+set_propagated_clock [all_clocks]
+
+puts [format "before: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
+  [sta::worst_slack -corner ff -min]]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells keep their place unless repair resizes them or adds them, so only
+# those move in legalization and only their nets are routed again.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
+repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+detailed_placement
+global_connect
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "Cells changed or added: nets to route again [dict size $changed]"
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer    M7 \
+  -output_drc           $out/5_eco_drc.rpt \
+  -verbose 1
+
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+check_antennas -report_file $out/5_eco_antennas.rpt
+
+report_design_area
+write_db $out/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Timing after the round
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/5_eco.spef
+read_spef -corner ss $out/5_eco.spef
+read_spef -corner ff $out/5_eco.spef
+
+puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
+  [sta::worst_slack -corner ff -min]]
