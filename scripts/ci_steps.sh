@@ -30,6 +30,7 @@ step place                 make --no-print-directory place
 step early                 make --no-print-directory early
 step check-floorplan       make --no-print-directory check-floorplan
 step check-floorplan-fault make --no-print-directory check-floorplan-fault
+step reset-xcheck          make --no-print-directory reset-xcheck
 
 if (( failed )); then
   echo "failed steps: ${failures[*]}"

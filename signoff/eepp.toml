@@ -90,3 +90,8 @@ build   = "openroad -exit -no_init -no_splash tests/faults/late_port_clock.tcl"
 command = "make check-final"
 says    = "FAIL  port_window"
 needs   = ["build/eepp/6_final.odb"]
+
+[[fault]]
+patch   = "tests/faults/correction_gate_reset.patch"
+command = "make reset-xcheck"
+says    = "UNKNOWN corr_valid"

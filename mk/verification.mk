@@ -1,0 +1,39 @@
+# ============================================================================
+# verification.mk : four-state reset simulation of the RTL
+# ============================================================================
+
+.PHONY: reset-xcheck
+
+XCHECK_DIR     ?= build/reset-xcheck
+XCHECK_TIMEOUT ?= 120
+
+xcheck_sources := tb/models/ICGx1_ASAP7_75t_L.sv \
+                  tb/models/fakeregfile_32x46.sv \
+                  tb/models/fakeregfile_64x64.sv \
+                  rtl/eepp_pkg.sv \
+                  $(filter-out rtl/eepp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                  tb/eepp_reset_xcheck_tb.sv
+
+# Icarus reports every constant select in an always_comb as "sorry" and still
+# builds. Those lines stay in compile.log, which is printed only on failure.
+reset-xcheck:
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	@if ! command -v iverilog > /dev/null || ! command -v vvp > /dev/null; then \
+	  echo "FAIL  reset-xcheck  iverilog or vvp not found"; exit 1; \
+	fi
+	@if ! iverilog -g2012 -s eepp_reset_xcheck_tb -o $(XCHECK_DIR)/sim $(xcheck_sources) \
+	      > $(XCHECK_DIR)/compile.log 2>&1; then \
+	  cat $(XCHECK_DIR)/compile.log; \
+	  echo "FAIL  reset-xcheck  compile error"; exit 1; \
+	fi
+	@timeout $(XCHECK_TIMEOUT) vvp -n $(XCHECK_DIR)/sim > $(XCHECK_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	cat $(XCHECK_DIR)/sim.log; \
+	if [ $$status -eq 124 ]; then \
+	  echo "FAIL  reset-xcheck  no result after $(XCHECK_TIMEOUT) s"; exit 1; \
+	elif [ $$status -ne 0 ]; then \
+	  echo "FAIL  reset-xcheck  simulator exit code $$status"; exit 1; \
+	elif grep -q "RESET XCHECK FAIL" $(XCHECK_DIR)/sim.log || ! grep -qx "RESET XCHECK PASS" $(XCHECK_DIR)/sim.log; then \
+	  echo "FAIL  reset-xcheck  control outputs unknown after reset, or the run did not finish"; exit 1; \
+	fi; \
+	echo "PASS  reset-xcheck  no control output unknown after reset"
