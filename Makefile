@@ -221,13 +221,18 @@ $(out)/eco.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(s
 $(out)/5_eco.odb: flow/scripts/eco.tcl $(out)/eco.hash
 	$(openroad_stage)
 
-final: $(out)/6_final.odb
+final: $(out)/6_final.odb $(out)/routed.png
 
 $(out)/final.hash: $(out)/5_eco.odb flow/scripts/final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(out)/6_final.odb: flow/scripts/final.tcl $(out)/final.hash
 	$(openroad_stage)
+
+$(out)/routed.png: flow/scripts/image.tcl $(out)/6_final.odb
+	mkdir -p $(out)/logs
+	IMAGE_STAGE=6_final IMAGE_NAME=routed QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -gui -no_init -log $(out)/logs/routed_image.log $< < /dev/null
 
 # The GDS is streamed by the ORFS merge step from the final DEF, with the
 # cells' layouts merged in. The register files have no layout.

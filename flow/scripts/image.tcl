@@ -1,9 +1,11 @@
 # ============================================================================
-# image.tcl : picture of the placed design, coloured by unit
+# image.tcl : picture of a layout stage, coloured by unit
 # ============================================================================
 
-set out build/eepp
-read_db $out/3_place.odb
+set out   build/eepp
+set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
+set name  [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "placed"}]
+read_db $out/$stage.odb
 set block [ord::get_db_block]
 
 # Largest units first, one highlight colour each
@@ -35,5 +37,5 @@ set die [$block getDieArea]
 set margin 2.0
 save_image -width 800 -area [list -$margin -$margin \
   [expr {[ord::dbu_to_microns [$die xMax]] + $margin}] [expr {[ord::dbu_to_microns [$die yMax]] + $margin}]] \
-  $out/placed.png
+  $out/$name.png
 exit
