@@ -141,7 +141,7 @@ vectors:
 	for file in tests/cases/*.hex; do cmp $$file build/vectors/$$(basename $$file) || exit 1; done
 
 bench:
-	signoff run $(signoff_config) --only lock,design,bench,mutants -j 4 --out build/signoff-bench
+	signoff run $(signoff_config) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-bench
 
 early: $(out)/3_place.odb
 	signoff run $(signoff_config) --early $(out)/3_place.odb -j 4 --out build/signoff-early
