@@ -31,6 +31,7 @@ step early                 make --no-print-directory early
 step check-floorplan       make --no-print-directory check-floorplan
 step check-floorplan-fault make --no-print-directory check-floorplan-fault
 step reset-xcheck          make --no-print-directory reset-xcheck
+step scan-sim              make --no-print-directory scan-sim SCAN_ODB=build/eepp/3_place.odb
 
 if (( failed )); then
   echo "failed steps: ${failures[*]}"

@@ -95,3 +95,10 @@ needs   = ["build/eepp/6_final.odb"]
 patch   = "tests/faults/correction_gate_reset.patch"
 command = "make reset-xcheck"
 says    = "UNKNOWN corr_valid"
+
+[[fault]]
+name    = "broken_scan_chain"
+build   = "openroad -exit -no_init -no_splash tests/faults/break_scan_chain.tcl"
+command = "make scan-sim"
+says    = "scan_out[3] follows scan_in[5]"
+needs   = ["build/eepp/6_final.odb"]

@@ -1,0 +1,24 @@
+# ============================================================================
+# scan.mk : scan shift simulation of a layout database
+# ============================================================================
+
+.PHONY: scan-sim scan-sim-fault
+
+# The database is read only, so it is not a prerequisite and make never
+# rebuilds the layout for this check.
+SCAN_ODB ?= $(out)/6_final.odb
+
+scan_env := FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD)
+
+scan-sim:
+	$(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --build build/scan/shift
+
+# The simulation must fail on a copy with one scan input reconnected.
+scan-sim-fault:
+	mkdir -p build/scan/fault
+	SOURCE_ODB=$(SCAN_ODB) DAMAGED_ODB=build/scan/fault/broken_chain.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/faults/break_scan_chain.tcl > build/scan/fault/break.log 2>&1
+	! $(scan_env) $(PYTHON) scripts/scan_shift.py --odb build/scan/fault/broken_chain.odb --build build/scan/fault \
+	  > build/scan/fault/scan_sim.log 2>&1
+	grep "FAIL" build/scan/fault/scan_sim.log
+	grep -q "scan_out\[3\] follows scan_in\[5\]" build/scan/fault/scan_sim.log
