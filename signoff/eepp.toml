@@ -102,3 +102,39 @@ build   = "openroad -exit -no_init -no_splash tests/faults/break_scan_chain.tcl"
 command = "make scan-sim"
 says    = "scan_out[3] follows scan_in[5]"
 needs   = ["build/eepp/6_final.odb"]
+
+# Crossings between clk and apb_clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["apb_slave.req", "apb_reset_sync.reset", "core_regs.ack", "core_regs.core_ready"]
+reason = "handshake request, acknowledge, core ready flag and the synchronized APB reset, each through a two-stage eepp_sync of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["apb_slave.addr", "apb_slave.wdata", "apb_slave.write"]
+reason = "APB hold registers, loaded only at the edge that raises the request and captured by the core behind a clock gate that only the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_regs.rdata", "core_regs.slverr"]
+reason = "core read-data hold registers, loaded only at the edge that raises the acknowledge and taken into apb_prdata and apb_pslverr only while the synchronized acknowledge is high"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "apb_rst_n"]
+to     = ["core_reset_sync.meta", "apb_reset_sync.meta"]
+reason = "each raw reset is sampled as data by its own two-stage eepp_reset_sync, because no ASAP7 scan flop has an asynchronous reset"
+
+# Unused write data
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register or table field reaches above bit 24 and unlisted bits are ignored on write, so synthesis removes their hold flops"
+
+# Power and static drop
+# The M9 straps are the supply pins of the macro, so the drop is taken
+# from them, and the SoC grid above them is budgeted at the SoC.
+[power]
+mode = "func"
