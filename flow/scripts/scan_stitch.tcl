@@ -88,17 +88,37 @@ proc branch_order {branches} {
   return $order
 }
 
-# A chain never ends on the first stage of a synchronizer, whose output
-# would then reach a port.
-proc chain_end {flops} {
-  global first_stages
-  set last [expr {[llength $flops] - 1}]
-  while {[lindex $flops $last 2] in $first_stages} {
-    incr last -1
+# Each chain starts at the flop nearest its scan_in pin and ends at the
+# flop nearest its scan_out pin, because the ports' functional budget
+# leaves about 300 ps for the wire. In branch order alone, the last flop of
+# one chain lay 100 um from its pin and missed by 279 ps. A chain never
+# ends on the first stage of a synchronizer, whose output would then reach
+# a port.
+proc nearest {flops pin skip} {
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach flop $flops {
+    set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+    if {[lindex $flop 2] ni $skip && ($best < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
   }
-  set tail  [lindex $flops $last]
-  set flops [lreplace $flops $last $last]
-  lappend flops $tail
+  return $best
+}
+
+proc chain_ends {flops chain} {
+  global block first_stages
+  set index [nearest $flops [lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] {}]
+  set flops [linsert [lreplace $flops $index $index] 0 [lindex $flops $index]]
+  set rest  [lrange $flops 1 end]
+  set index [nearest $rest [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] $first_stages]
+  set flops [concat [lrange $flops 0 0] [lreplace $rest $index $index] [list [lindex $rest $index]]]
   return [lmap flop $flops {lindex $flop 2}]
 }
 
@@ -110,9 +130,9 @@ set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
   set first [expr {$chain * $count / 8}]
   set last  [expr {($chain + 1) * $count / 8 - 1}]
-  lappend chains [chain_end [lrange $core_flops $first $last]]
+  lappend chains [chain_ends [lrange $core_flops $first $last] $chain]
 }
-lappend chains [chain_end [branch_order $apb_branches]]
+lappend chains [chain_ends [branch_order $apb_branches] 8]
 puts "Clock branches: [dict size $core_branches] of clk, [dict size $apb_branches] of apb_clk"
 
 # ----------------------------------------------------------------------------
@@ -190,8 +210,13 @@ foreach flops $chains {
 remove_unloaded $scan_tie_net
 
 # ----------------------------------------------------------------------------
-# Legalization
+# Electrical repair and legalization
 # ----------------------------------------------------------------------------
+
+# Shift hops between clock branches, and the hops to the port buffers,
+# are new long nets that placement never saw.
+estimate_parasitics -placement
+repair_design
 
 detailed_placement
 check_placement -verbose
