@@ -18,8 +18,6 @@ if {![grt::have_routes]} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $out/5_route_drc.rpt \
   -output_maze          $out/5_route_maze.log \
   -drc_report_iter_step 10 \
@@ -31,8 +29,6 @@ while {[check_antennas -report_file $out/5_route_antennas.rpt] && $round < 3} {
   repair_antennas -ratio_margin 10
   global_connect
   detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer    M7 \
     -output_drc           $out/5_route_drc.rpt \
     -verbose 1
   incr round

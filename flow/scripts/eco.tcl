@@ -65,8 +65,6 @@ dict for {name net} $changed {
 global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer    M7 \
   -output_drc           $out/5_eco_drc.rpt \
   -verbose 1
 
