@@ -66,6 +66,25 @@ have only an inverted output, so each chain inverts its data at every flop.
 6. Hand-off views
 =================
 
-GDS, the abstract LEF, Liberty models at SS, TT and FF, the netlist, the SPEF
-and the pin order are built from the routed database, which the flow does
-not reach yet. Until then no view is delivered.
+The views are built from the final database by ``make gds views`` into
+``build/eepp`` and ``build/views``. The table below lists them.
+
+=====================  ==========================================================
+View                   Content
+=====================  ==========================================================
+``6_final.gds``        layout, with the register files left as empty cells
+``eepp.lef``           abstract, every routing layer obstructed, M9 supply straps
+``eepp_ss.lib``        timing model at SS, one session for this corner alone
+``eepp_tt.lib``        timing model at TT
+``eepp_ff.lib``        timing model at FF
+``eepp.v``             netlist without taps and fillers
+``eepp.spef``          parasitics extracted from the routed layout
+=====================  ==========================================================
+
+The timing models carry no OCV, and each output has one clock-to-output
+arc, taken from the late arrival. Flat timing of the routed netlists found
+the early arrival at the feed outputs up to 26 ps before the model's (run
+r06 database, SS), so the models read hold at the abutted feed optimistic
+by that much. Hold between abutted copies must be judged with the
+netlists and SPEF (``make pair-timing``). No pin-order file or SDC view is
+written yet.
