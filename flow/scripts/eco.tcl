@@ -64,7 +64,12 @@ dict for {name net} $changed {
 
 global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 
-detailed_route \
+set route_limit {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITER)] && $::env(DETAILED_ROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
+}
+
+detailed_route {*}$route_limit \
   -output_drc           $out/5_eco_drc.rpt \
   -verbose 1
 
