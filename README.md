@@ -77,13 +77,40 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-test, compares the committed vectors with fresh
-ones, runs `signoff run signoff/eepp.toml --only lock,design,bench,mutants`,
-builds the layout through placement (`make place`), runs `signoff run
---early` on the placed database, runs the floorplan and scan check, and
-shows that the check fails on a layout with one feed pin moved. It ends
-with a line `N passed, N failed`. On this machine it takes about an hour,
-most of it in global placement of 91,000 cells, against the 20 minutes
-aimed at.
+ones, runs `signoff run signoff/eepp.toml --only
+lock,design,bench,mutants,coverage`, builds the layout through placement
+(`make place`), runs `signoff run --early` on the placed database, runs the
+floorplan and scan check and shows that it fails on a layout with one feed
+pin moved, runs the four-state reset simulation, and shifts patterns
+through every scan chain of the placed database. It ends with a line
+`N passed, N failed`. On this machine it takes about an hour, most of it in
+synthesis and global placement.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make bench`,
-`make model`, `make vectors`, `make clean`.
+The sign-off command is
+
+    make signoff
+
+It builds the layout to GDS (`make gds`: placement, clock tree, global and
+detailed routing, the ECO stage on the routed database, fillers and the
+final views), runs `signoff run signoff/eepp.toml --record` with every
+check in both modes and at every corner, and then the project's own
+checks, which `signoff` does not make:
+
+| Target                  | Check                                                             |
+|-------------------------|-------------------------------------------------------------------|
+| `make check-floorplan`  | outline, utilization, pins, macros, chains and layers (26 checks) |
+| `make check-final`      | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics |
+| `make scan-sim`         | shift through all nine chains of the final netlist                |
+| `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
+| `make pair-timing`      | two abutted copies, timing models against flat netlists (`make views` first) |
+
+Each check has a deliberate fault beside it (`*-fault` targets and the
+`[[fault]]` entries of `signoff/eepp.toml`). Items that are not met stand
+in `signoff/pending` with their figures and causes.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make grt`, `make route`, `make eco`, `make final`, `make gds`, `make
+views`, `make bench`, `make model`, `make vectors`, `make clean`. A stage
+runs again only when the content of its inputs changes. `THREADS` (default
+8) sets the threads of every layout stage, and runs repeat exactly at a
+fixed count.
