@@ -16,6 +16,10 @@ set block [ord::get_db_block]
 read_spef -corner ss $out/5_route.spef
 read_spef -corner ff $out/5_route.spef
 
+# Wire values for the buffers that repair adds
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 set clock_tree_built 1
 set scan_free 1
 read_sdc flow/constraints/eepp_func.sdc
