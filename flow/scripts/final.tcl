@@ -5,9 +5,9 @@
 source flow/scripts/load.tcl
 read_db $out/5_eco.odb
 
-# Fillers of the low-Vt flavour, which every row already holds. The cells'
-# Vt layers are not checked by the kit's deck.
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of both flavours, since the placer fills each gap with the
+# flavour of its neighbours' implant
+set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement -verbose
