@@ -21,10 +21,14 @@ r03    6           synthesis   --        --          --        --        --   12
 r04    6           placement   −26.0     −626.9      −2.7      --        --   12,776.7    within 45 ps; size still open
 r05    6           placement   −19.2     −254.9      −4.6      --        --   11,976.5    make place; 84,939 placed cells
 r06    6           global rt.  −97.7     −6,938.8    −4.3      0         --   --          tree met; R q products still short
+r07    6           GDS         −2.7      −4.6        3.6       0         3,574  12,486.8  sign-off FAIL: register-file pin access
 =====  ==========  ==========  ========  ==========  ========  ========  ===  ==========  ======================================
 
-Overflow needs global routing (run r06) and DRC counts need detailed
-routing, which no run has reached yet. Areas are standard-cell areas without taps and macros.
+Overflow needs global routing and DRC counts need detailed routing. The
+r07 row gives the full sign-off run on the final database (extracted
+parasitics, propagated clocks), and its DRC column counts router markers.
+Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
+holds the figures that ``signoff run --record`` wrote in run r07.
 
 Records:
 
@@ -34,3 +38,4 @@ Records:
 - ``r04_placement_six_events.rst``
 - ``r05_flow_placement.rst``
 - ``r06_clock_tree.rst``
+- ``r07_first_routing.rst``

@@ -10,40 +10,53 @@ Four copies sit in the SoC, two abutted in a row per actuator: the feed
 enters on the west edge and is repeated on the east edge one cycle later,
 and corrected decisions leave on the north edge.
 
-![Placed layout, coloured by unit](doc/images/placed.png)
+![Routed layout, coloured by unit](doc/images/routed.png)
 
-The macro is **not signed off**. The committed flow and CI reach placement,
-and a trial of the clock tree and global routing stages (run r06) has no
-overflow but misses setup at SS by 98 ps. Detailed routing and the full
-sign-off run are the next work.
+The picture shows the final database of run r07, coloured by unit
+(`make final` writes it with `flow/scripts/image.tcl`). The placed layout
+of the same run is in [doc/images/placed.png](doc/images/placed.png).
+
+The macro is **not signed off**. Run r07 went from synthesis to GDS with
+the committed flow, and `make signoff` gave SIGNOFF FAIL on four checks,
+which `signoff/pending` lists: 3,574 router markers at the register
+files' pins, setup 2.7 ps short at SS on two endpoints, 30 scan-input
+slews over the limit, and one fault that cannot be judged while the final
+check fails. The register files must be turned so that their M4 pins face
+a vertical channel, which needs a new floorplan and run.
 
 ## Targets and results
 
 The table lists the targets of the specification against the measured
 results, with the run that gave each figure. Runs are described in
-[runs/](runs/index.rst). Figures come from runs on the RTL and flow of commit `7832500`, on which `make ci` last passed from a clean checkout.
+[runs/](runs/index.rst). The r07 figures come from `make signoff` on the
+RTL and flow of commit `4356994`, with `DETAILED_ROUTE_END_ITER=6`.
 
-| Target                               | Limit              | Measured                 | Run          | Status |
-|--------------------------------------|--------------------|--------------------------|--------------|--------|
-| Throughput                           | 4.0 positions/cycle | 4.0                     | bench workload | met  |
-| Block latency                        | at most 26 cycles  | 23                       | bench workload | met  |
-| Bench runs against the model         | all pass           | 12 of 12                 | bench        | met    |
-| Mutants, all modules / control       | 26 of 30 / 14 of 20 | 30 of 30 / 19 of 20     | mutants      | met    |
-| Setup at SS, placed, ideal clocks    | WNS ≥ 0 (−45 ps at placement) | WNS −19.2 ps, TNS −254.9 ps | r05   | open   |
-| Hold at FF, placed, ideal clocks     | 0                  | −4.6 ps                | r05          | open   |
-| Placed cells                         | about 50,000       | 84,939                  | r05          | open   |
-| SLVT share                           | at most 28%        | 16.2%                  | r05          | met    |
-| Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 54.0%     | r05          | met    |
-| Pins, macros, chains, layers         | floorplan targets  | 26 of 26 checks pass     | r05          | met    |
-| Clock insertion, skew, port window   | 350 ps, 80 ps, 40 ps | 333.4 ps, 48.9 ps, 7.4 ps at SS (placement parasitics) | r06 | open |
-| Global routing overflow              | none               | none                     | r06          | met    |
-| Setup at SS after global routing     | WNS ≥ 0            | WNS −97.7 ps, TNS −6,938.8 ps | r06     | open   |
-| Detailed routing, DRC, LVS, antennas | clean              | not built yet            |              | open   |
-| Static IR drop                       | 2% per rail        | not run yet              |              | open   |
-| Pair timing against flat netlists    | within 15 ps       | not run yet              |              | open   |
+| Target                               | Limit                  | Measured                                  | Run   | Status |
+|--------------------------------------|------------------------|-------------------------------------------|-------|--------|
+| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r07 bench | met |
+| Block latency                        | at most 26 cycles      | 23                                        | r07 bench | met |
+| Bench runs, gate-level runs          | all pass               | 12 of 12 on RTL, 24 of 24 on both netlists | r07  | met    |
+| Coverage, lines / branches           | 90%                    | 99.7% / 99.0%                             | r07   | met    |
+| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r07   | met    |
+| Setup, SS / TT / FF                  | slack ≥ 0              | −2.7 / 79.3 / 120.4 ps (TNS −4.6 ps)      | r07   | open   |
+| Hold, SS / TT / FF                   | slack ≥ 0              | 22.3 / 12.0 / 3.6 ps                      | r07   | met    |
+| Slew, capacitance, fanout            | Liberty and SDC limits | 30 scan inputs over 320 ps (worst 374.8)  | r07   | open   |
+| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 350.3 / 276.2 / 239.0 ps                  | r07   | open   |
+| Clock skew, SS / TT / FF             | at most 80 ps          | 70.7 / 59.1 / 53.8 ps                     | r07   | met    |
+| West and east port registers         | within 40 ps           | 11.0 / 10.7 / 10.9 ps                     | r07   | met    |
+| SLVT share                           | at most 28%            | 20.7%                                     | r07   | met    |
+| Placed cells                         | about 50,000           | 86,931 (synthesis 85,716)                 | r07   | open   |
+| Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 22,764 um2, 54.0% | r07   | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 26 of 26 checks pass                      | r07   | met    |
+| Routing                              | no marker, no open     | 3,574 markers at the register-file pins   | r07   | open   |
+| DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r07   | met    |
+| Static IR drop, VDD / VSS            | 2% per rail            | 0.78% / 1.01%                             | r07   | met    |
+| Crossings, structure, equivalence    | listed and proved      | pass                                      | r07   | met    |
+| Four-state reset (R7), scan shift    | no unknown; 9 chains   | see `make reset-xcheck`, `make scan-sim`  | r07   | met    |
+| Pair timing against flat netlists    | within 15 ps           | hold differs by up to 26 ps (r06 database) | r06  | open   |
 
-The size is the main open item. At `NUM_EVENTS` = 6, the lowest accepted
-value, synthesis gives 85,900 cells against the planned 44,000; the
+The size is the other open item. At `NUM_EVENTS` = 6, the lowest accepted
+value, synthesis gives 85,716 cells against the planned 44,000; the
 reasons are in [run r01](runs/r01_trial_synthesis.rst).
 
 ## Repository
