@@ -208,3 +208,9 @@ supply strips, which then run east to west. The ECO stage needs
 moves the square of the energy scale into the whitening unit, which took
 the placed setup WNS from −76.0 to −4.3 ps and the global-routing WNS
 from −33.2 to −10.6 ps.
+
+The project's own checks ended with ``4 passed, 2 failed``: the floorplan
+check (26 of 26), the scan shift simulation (nine chains of 1,299, 1,300
+and 79 flops, 10,477 of 10,477 scan flops on chains, 150 s) and the
+four-state reset simulation (12,656 values, none unknown) passed. The
+final check failed on the insertion delay at SS alone.
