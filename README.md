@@ -52,7 +52,7 @@ RTL and flow of commit `4356994`, with `DETAILED_ROUTE_END_ITER=6`.
 | DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r07   | met    |
 | Static IR drop, VDD / VSS            | 2% per rail            | 0.78% / 1.01%                             | r07   | met    |
 | Crossings, structure, equivalence    | listed and proved      | pass                                      | r07   | met    |
-| Four-state reset (R7), scan shift    | no unknown; 9 chains   | see `make reset-xcheck`, `make scan-sim`  | r07   | met    |
+| Four-state reset (R7), scan shift    | no unknown; 9 chains   | 0 of 12,656 unknown; 9 chains, 10,477 flops | r07 | met    |
 | Pair timing against flat netlists    | within 15 ps           | hold differs by up to 26 ps (r06 database) | r06  | open   |
 
 The size is the other open item. At `NUM_EVENTS` = 6, the lowest accepted
