@@ -12,17 +12,18 @@ before the clock tree uses ideal clocks and placement parasitics, setup at
 SS and hold at FF, with the functional constraints, 5% derates and the
 uncertainty. The table below lists the runs in order.
 
-=====  ==========  ==========  ========  ==========  ========  ========  ===  ==========  ======================================
-Run    NUM_EVENTS  Stage       WNS (ps)  TNS (ps)    Hold      Overflow  DRC  Area (um2)  Decision
-=====  ==========  ==========  ========  ==========  ========  ========  ===  ==========  ======================================
-r01    8           synthesis   --        --          --        --        --   13,557.6    98,932 cells, twice the plan: use 6
-r02    8           placement   −48.8     −1,245.5    0.0       --        --   13,978.0    floorplan and scan checks pass
-r03    6           synthesis   --        --          --        --        --   12,437.0    90,460 cells
-r04    6           placement   −26.0     −626.9      −2.7      --        --   12,776.7    within 45 ps; size still open
-r05    6           placement   −19.2     −254.9      −4.6      --        --   11,976.5    make place; 84,939 placed cells
-r06    6           global rt.  −97.7     −6,938.8    −4.3      0         --   --          tree met; R q products still short
-r07    6           GDS         −2.7      −4.6        3.6       0         3,574  12,486.8  sign-off FAIL: register-file pin access
-=====  ==========  ==========  ========  ==========  ========  ========  ===  ==========  ======================================
+=====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
+Run    NUM_EVENTS  Stage       WNS (ps)  TNS (ps)    Hold      Overflow  DRC    Area (um2)  Decision
+=====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
+r01    8           synthesis   --        --          --        --        --     13,557.6    98,932 cells, twice the plan: use 6
+r02    8           placement   −48.8     −1,245.5    0.0       --        --     13,978.0    floorplan and scan checks pass
+r03    6           synthesis   --        --          --        --        --     12,437.0    90,460 cells
+r04    6           placement   −26.0     −626.9      −2.7      --        --     12,776.7    within 45 ps; size still open
+r05    6           placement   −19.2     −254.9      −4.6      --        --     11,976.5    make place; 84,939 placed cells
+r06    6           global rt.  −97.7     −6,938.8    −4.3      0         --     --          tree met; R q products still short
+r07    6           GDS         −2.7      −4.6        3.6       0         3,574  12,486.8    sign-off FAIL: register-file pin access
+r08    6           global rt.  −10.6     −32.4       8.0       0         --     --          square of the scale in the whitening unit
+=====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
 r07 row gives the full sign-off run on the final database (extracted
@@ -39,3 +40,4 @@ Records:
 - ``r05_flow_placement.rst``
 - ``r06_clock_tree.rst``
 - ``r07_first_routing.rst``
+- ``r08_energy_scale.rst``

@@ -29,7 +29,10 @@ a vertical channel, which needs a new floorplan and run.
 The table lists the targets of the specification against the measured
 results, with the run that gave each figure. Runs are described in
 [runs/](runs/index.rst). The r07 figures come from `make signoff` on the
-RTL and flow of commit `4356994`, with `DETAILED_ROUTE_END_ITER=6`.
+RTL and flow of commit `4356994`, with `DETAILED_ROUTE_END_ITER=6`. The RTL
+has since changed once (run r08: the whitening unit forms the square of
+the energy scale), which was taken through global routing only, with
+setup WNS −10.6 ps at SS there against −33.2 ps in run r07.
 
 | Target                               | Limit                  | Measured                                  | Run   | Status |
 |--------------------------------------|------------------------|-------------------------------------------|-------|--------|
