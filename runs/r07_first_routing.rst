@@ -214,3 +214,11 @@ check (26 of 26), the scan shift simulation (nine chains of 1,299, 1,300
 and 79 flops, 10,477 of 10,477 scan flops on chains, 150 s) and the
 four-state reset simulation (12,656 values, none unknown) passed. The
 final check failed on the insertion delay at SS alone.
+
+``make views pair-timing`` then wrote the hand-off views from the final
+database (abstract LEF, netlist, SPEF and a timing model per corner) and
+timed two abutted copies both ways. Every boundary path met setup and
+hold with the models and flat. Setup agreed within 4.8 ps. Hold agreed
+within 14.7 ps at TT and 11.5 ps at FF, but at SS the models read it up to
+20.3 ps more optimistic on all 41 feed bits (17 passed, 1 failed), because
+the model writer keeps one late clock-to-output arc per output.

@@ -56,7 +56,7 @@ setup WNS −10.6 ps at SS there against −33.2 ps in run r07.
 | Static IR drop, VDD / VSS            | 2% per rail            | 0.78% / 1.01%                             | r07   | met    |
 | Crossings, structure, equivalence    | listed and proved      | pass                                      | r07   | met    |
 | Four-state reset (R7), scan shift    | no unknown; 9 chains   | 0 of 12,656 unknown; 9 chains, 10,477 flops | r07 | met    |
-| Pair timing against flat netlists    | within 15 ps           | hold differs by up to 26 ps (r06 database) | r06  | open   |
+| Pair timing against flat netlists    | within 15 ps           | setup within 4.8 ps; hold 20.3 / 14.7 / 11.5 ps apart at SS / TT / FF | r07 | open |
 
 The size is the other open item. At `NUM_EVENTS` = 6, the lowest accepted
 value, synthesis gives 85,716 cells against the planned 44,000; the
