@@ -71,7 +71,8 @@ reasons are in [run r01](runs/r01_trial_synthesis.rst).
 | `model/`    | bit-exact reference model and its self-test                    |
 | `tests/`    | generated vectors with their generator, and deliberate faults  |
 | `flow/`     | constraints by mode, ORFS synthesis settings, Tcl flow stages  |
-| `scripts/`  | cell count, floorplan and scan check, CI steps                 |
+| `scripts/`  | cell count, floorplan, final, scan and pair checks, CI and sign-off steps |
+| `mk/`       | make rules of the verification, scan and view checks           |
 | `signoff/`  | sign-off configuration and the locked limits                   |
 | `doc/`      | specification, interface, design review, integration notes     |
 | `runs/`     | run table and records                                          |
