@@ -473,6 +473,20 @@ The read data is registered directly. The macros have only a typical timing
 view, so they carry a 10% derate, and every figure that rests on them is an
 estimate.
 
+The register files lie in a row along the north edge, flush with the core
+top. The lane tables start at the west edge, and the delay buffer lies east
+of them, beside the correction logic and the ``corr_*`` pins. Every signal pin
+of a register file is an M4 square on one edge of its view, one on every
+other M4 track. Each register file is mirrored (MY), so that this edge faces
+east and horizontal M4 tracks run straight into the pins. It sits less than
+one M4 pitch (48 nm) below the core top, so that its pins lie on those
+tracks. A pin channel 5.4 um wide, free of cells and of the core power grid,
+follows the east edge of each register file. It gives the 152 pins of a lane
+table 150 vertical M3 tracks and 112 vertical M5 tracks to leave by. The
+other edges keep 1.08 um clear of cells. M5 straps cross the register files'
+own M4 supply strips, and M6 and M7 straps carry their current up to the M8
+straps.
+
 11. Test
 ========
 

@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 result supplies [expr {$floating == 0}] "$floating supply pins without a net"
 
 # ============================================================================
-# Macros: orientation, north edge, keep-outs
+# Macros: orientation, north edge, pins, keep-outs
 # ============================================================================
 
 set macros {}
@@ -104,17 +104,35 @@ foreach inst [$block getInsts] {
 }
 result macro_count [expr {[llength $macros] == 5}] "[llength $macros] macros (4 lane tables, 1 delay buffer)"
 
-set halo_x 1.08
-set halo_y 2.16
+# Every macro is mirrored (MY), so that its M4 pins face east into a pin
+# channel, and sits flush with the core top or less than one M4 pitch below
+# it, which puts its pins on M4 tracks.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set halo    1.08
+set channel 5.4
 set lane_east 0.0
 set buffer_west 1e9
 foreach inst $macros {
   set name   [$inst getName]
   set box    [$inst getBBox]
   set orient [$inst getOrient]
-  set flush  [within [um [$box yMax]] [um [$core yMax]] 0.001]
-  result "macro_orient" [expr {$orient eq "MXR90"}] "$name $orient (pins face south)"
+  set drop   [expr {[um [$core yMax]] - [um [$box yMax]]}]
+  set flush  [expr {$drop >= -0.001 && $drop < [um $m4_pitch]}]
+  result "macro_orient" [expr {$orient eq "MY"}] "$name $orient (pins face east)"
   result "macro_north" $flush [format "%s top at %.3f, core top %.3f" $name [um [$box yMax]] [um [$core yMax]]]
+
+  set off_edge  0
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin xMax] != [$box xMax]} { incr off_edge }
+    if {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch != 0} { incr off_track }
+  }
+  result "macro_pins" [expr {$off_edge == 0 && $off_track == 0}] \
+    "$name: $off_edge pins off the east edge, $off_track off M4 tracks"
+
   switch [[$inst getMaster] getName] {
     fakeregfile_32x46 { set lane_east [expr {max($lane_east, [um [$box xMax]])}] }
     fakeregfile_64x64 { set buffer_west [um [$box xMin]] }
@@ -123,18 +141,39 @@ foreach inst $macros {
 result lane_tables_west [expr {$lane_east <= $die_width / 2}] [format "lane tables end at x %.2f, half width %.2f" $lane_east [expr {$die_width / 2}]]
 result buffer_east [expr {$buffer_west > $lane_east}] [format "delay buffer starts at x %.2f" $buffer_west]
 
-# No standard cell inside a macro's keep-out
+# Keep-out of each macro, with its pin channel on the east side
+proc keep_out {macro} {
+  global halo channel
+  set box [$macro getBBox]
+  return [list [expr {[um [$box xMin]] - $halo}] [expr {[um [$box yMin]] - $halo}] \
+    [expr {[um [$box xMax]] + $channel}] [um [$box yMax]]]
+}
+
+proc overlaps {box area} {
+  lassign $area x0 y0 x1 y1
+  return [expr {[um [$box xMax]] > $x0 + 0.001 && [um [$box xMin]] < $x1 - 0.001 &&
+                [um [$box yMax]] > $y0 + 0.001 && [um [$box yMin]] < $y1 - 0.001}]
+}
+
+# No other macro in a pin channel, and no standard cell in any keep-out
+set crowded 0
+foreach macro $macros {
+  lassign [keep_out $macro] x0 y0 x1 y1
+  set pin_channel [list [um [[$macro getBBox] xMax]] $y0 $x1 $y1]
+  foreach other $macros {
+    if {$other ne $macro && [overlaps [$other getBBox] $pin_channel]} {
+      incr crowded
+      puts "      [$other getName] inside the pin channel of [$macro getName]"
+    }
+  }
+}
+result pin_channels [expr {$crowded == 0}] "$crowded macros inside another macro's pin channel"
+
 set intruders 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   foreach macro $macros {
-    set keep [$macro getBBox]
-    if {[um [$box xMax]] > [um [$keep xMin]] - $halo_x + 0.001 &&
-        [um [$box xMin]] < [um [$keep xMax]] + $halo_x - 0.001 &&
-        [um [$box yMax]] > [um [$keep yMin]] - $halo_y + 0.001 &&
-        [um [$box yMin]] < [um [$keep yMax]] - 0.001} {
+    if {[overlaps [$inst getBBox] [keep_out $macro]]} {
       incr intruders
       if {$intruders <= 5} { puts "      [$inst getName] inside the keep-out of [$macro getName]" }
     }

@@ -75,30 +75,29 @@ puts [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.3f x %
 # Macros
 # ============================================================================
 
-# Macro pins lie on one edge, on M4, and are reached from M5. MXR90 turns
-# that edge south, toward the logic, with bit 0 at the west end. A macro
-# starts on the site grid and moves east, a site at a time, until its pins
-# sit on M5 tracks. Eight sites span a whole number of M5 pitches, so eight
-# steps try every offset.
-set m5_grid [$block findTrackGrid [$tech findLayer M5]]
-lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
+# Macro pins are 24 nm M4 squares on the west edge of the LEF view, one on
+# every other M4 track. MY turns that edge east, so that horizontal M4
+# tracks run straight into every pin from a channel beside it. Each macro
+# starts on the site grid, flush with the core top, and drops by less than
+# one M4 pitch until its pins sit on M4 tracks.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
 
 proc place_macro_at {inst x_left y_top} {
-  global margin site_width m5_origin m5_pitch
+  global margin site_width m4_origin m4_pitch
   set site [dbu $site_width]
   set x [expr {[dbu $margin] + $site * int(ceil(([dbu $x_left] - [dbu $margin]) / double($site)))}]
-  set y [expr {[dbu $y_top] - [[$inst getMaster] getWidth]}]
-  $inst setOrient MXR90
-  for {set step 0} {$step < 8} {incr step} {
-    $inst setLocation $x $y
-    set pin [[lindex [$inst getITerms] 0] getBBox]
-    if {(([$pin xMin] + [$pin xMax]) / 2 - $m5_origin) % $m5_pitch == 0} {
-      $inst setPlacementStatus FIRM
-      return [um [[$inst getBBox] xMax]]
-    }
-    incr x $site
+  set y [expr {[dbu $y_top] - [[$inst getMaster] getHeight]}]
+  $inst setOrient MY
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} break
   }
-  error "[$inst getName]: no site puts its pins on M5 tracks"
+  set pin [$iterm getBBox]
+  set offset [expr {(([$pin yMin] + [$pin yMax]) / 2 - $m4_origin) % $m4_pitch}]
+  $inst setLocation $x [expr {$y - $offset}]
+  $inst setPlacementStatus FIRM
+  return [um [[$inst getBBox] xMax]]
 }
 
 set lane_tables  {}
@@ -112,31 +111,34 @@ foreach inst [$block getInsts] {
 set lane_tables [lmap entry [lsort -dictionary -index 0 $lane_tables] {lindex $entry 1}]
 
 # Lane tables in a row along the north edge from the west edge, and the
-# delay buffer east of them, beside the correction logic
-set core_top  [expr {$die_height - $margin}]
-set macro_gap 0.9
-set x         $margin
+# delay buffer east of them, beside the correction logic. A pin channel
+# follows the east edge of every macro. Its 5.4 um hold about 260 vertical
+# M3 and M5 tracks for the 152 pins of a lane table.
+set core_top      [expr {$die_height - $margin}]
+set channel_width 5.4
+set x             $margin
 foreach inst $lane_tables {
-  set x [expr {[place_macro_at $inst $x $core_top] + $macro_gap}]
+  set x [expr {[place_macro_at $inst $x $core_top] + $channel_width}]
 }
 set delay_east [place_macro_at $delay_buffer $x $core_top]
 
 foreach inst [concat $lane_tables $delay_buffer] {
   set box [$inst getBBox]
-  puts [format "%-40s %-18s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
-    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  puts [format "%-40s %-18s %-3s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# No rows under the macros, and a deeper keep-out on the south side, where
-# their pins are reached
-cut_rows -halo_width_x 1.08 -halo_width_y 2.16
+# No rows under the macros or in their pin channels. Every west edge faces
+# the core edge or the channel of the macro before it, so a halo of one
+# channel width in x cuts exactly the channels.
+cut_rows -halo_width_x $channel_width -halo_width_y 1.08
 
 # ============================================================================
 # Pins
 # ============================================================================
 
-set m4_grid [$block findTrackGrid [$tech findLayer M4]]
-lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_pitch
 set m4_origin [um $m4_origin]
 set m4_pitch  [um $m4_pitch]
 set m5_origin [um $m5_origin]
@@ -178,8 +180,9 @@ set feed_start  [expr {$m4_origin + $m4_pitch * round(($die_height / 2 - $m4_ori
 place_edge_pins [bus feed_in 40]  west M4 $feed_start $feed_tracks
 place_edge_pins [bus feed_out 40] east M4 $feed_start $feed_tracks
 
-# Corrected output on the north edge, just east of the delay buffer
-set corr_start [expr {$m5_origin + $m5_pitch * ceil(($delay_east + 1.0 - $m5_origin) / $m5_pitch)}]
+# Corrected output on the north edge, just east of the delay buffer's
+# pin channel
+set corr_start [expr {$m5_origin + $m5_pitch * ceil(($delay_east + $channel_width + 1.0 - $m5_origin) / $m5_pitch)}]
 place_edge_pins [concat corr_valid [bus corr_bits 3] corr_sos corr_eos] north M5 $corr_start 4
 
 # Clocks, resets and APB in one group at the south centre

@@ -47,19 +47,20 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Register file grid
 # ----------------------------------------------------------------------------
 
-# The supply pins of the register files are M4 strips that run north to
-# south once the macros are turned. Wide M6 straps at the pitch of those
-# strips cross them, and M7 straps carry the current up to the core M8
-# straps, because the sparse core straps alone leave the lane tables with
-# several times the allowed drop. The core grid keeps out of the halo,
-# which leaves the M5 tracks south of the macros to their pins.
+# The supply pins of the register files are M4 strips that run east to
+# west, 0.768 um apart. M5 straps cross them over the whole macro, M6 and
+# M7 straps carry the current up to the core M8 straps, and the M7 straps
+# stay clear of the pin edge. The core grid keeps out of the pin channel
+# east of each macro, which leaves its M5 and M6 tracks to the pins.
 define_pdn_grid -name register_files -macro -voltage_domains CORE \
-  -cells {fakeregfile_32x46 fakeregfile_64x64} -halo {1.08 2.16 1.08 1.08}
+  -cells {fakeregfile_32x46 fakeregfile_64x64} -halo {1.08 1.08 5.4 1.08}
 
-add_pdn_stripe -grid register_files -layer M6 -width 0.544 -spacing 0.224 -pitch 1.536 -offset 0.2
-add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.160 -pitch 2.7   -offset 0.5
+add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.072 -pitch 1.200 -offset 0.300
+add_pdn_stripe -grid register_files -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset 0.600
+add_pdn_stripe -grid register_files -layer M7 -width 0.544 -spacing 0.160 -pitch 2.700 -offset 0.300
 
-add_pdn_connect -grid register_files -layers {M4 M6}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid register_files -layers {M7 M8}
 

@@ -12,8 +12,8 @@ read_db $out/3_pdn.odb
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master  TAPCELL_ASAP7_75t_L \
-  -halo_width_x 1.08 \
-  -halo_width_y 2.16
+  -halo_width_x 5.4 \
+  -halo_width_y 1.08
 
 global_connect
 
