@@ -17,7 +17,14 @@ if {![grt::have_routes]} {
 # Signal nets stay on M2 to M7: M8 and M9 carry power only.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route \
+# DETAILED_ROUTE_END_ITER caps the router's iterations for a run that is
+# known not to converge, so that it still reaches the later stages.
+set route_limit {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITER)] && $::env(DETAILED_ROUTE_END_ITER) ne ""} {
+  set route_limit [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
+}
+
+detailed_route {*}$route_limit \
   -output_drc           $out/5_route_drc.rpt \
   -output_maze          $out/5_route_maze.log \
   -drc_report_iter_step 10 \
@@ -28,7 +35,7 @@ set round 0
 while {[check_antennas -report_file $out/5_route_antennas.rpt] && $round < 3} {
   repair_antennas -ratio_margin 10
   global_connect
-  detailed_route \
+  detailed_route {*}$route_limit \
     -output_drc           $out/5_route_drc.rpt \
     -verbose 1
   incr round
