@@ -79,7 +79,7 @@ puts [format "Cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.3f x %
 # every other M4 track. MY turns that edge east, so that horizontal M4
 # tracks run straight into every pin from a channel beside it. Each macro
 # starts on the site grid, flush with the core top, and drops by less than
-# one M4 pitch until its pins sit on M4 tracks.
+# one M4 pitch so that its pins sit on M4 tracks.
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
 
@@ -112,8 +112,8 @@ set lane_tables [lmap entry [lsort -dictionary -index 0 $lane_tables] {lindex $e
 
 # Lane tables in a row along the north edge from the west edge, and the
 # delay buffer east of them, beside the correction logic. A pin channel
-# follows the east edge of every macro. Its 5.4 um hold about 260 vertical
-# M3 and M5 tracks for the 152 pins of a lane table.
+# of 5.4 um follows the east edge of every macro, which gives the 152 pins
+# of a lane table about 260 vertical M3 and M5 tracks.
 set core_top      [expr {$die_height - $margin}]
 set channel_width 5.4
 set x             $margin
