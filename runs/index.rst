@@ -23,13 +23,16 @@ r05    6           placement   −19.2     −254.9      −4.6      --        -
 r06    6           global rt.  −97.7     −6,938.8    −4.3      0         --     --          tree met; R q products still short
 r07    6           GDS         −2.7      −4.6        3.6       0         3,574  12,486.8    sign-off FAIL: register-file pin access
 r08    6           global rt.  −10.6     −32.4       8.0       0         --     --          square of the scale in the whitening unit
+r09    6           detail rt.  −17.7     −72.8       8.0       0         74     12,437.9    register files MY, no marker at pins
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
 r07 row gives the full sign-off run on the final database (extracted
 parasitics, propagated clocks), and its DRC column counts router markers.
 Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
-holds the figures that ``signoff run --record`` wrote in run r07.
+holds the figures that ``signoff run --record`` wrote in run r07. The DRC
+count of run r09 is the router's markers after four iterations, and its
+timing is that of global routing.
 
 Records:
 
@@ -41,3 +44,4 @@ Records:
 - ``r06_clock_tree.rst``
 - ``r07_first_routing.rst``
 - ``r08_energy_scale.rst``
+- ``r09_macro_orientation.rst``

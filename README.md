@@ -21,8 +21,12 @@ the committed flow, and `make signoff` gave SIGNOFF FAIL on four checks,
 which `signoff/pending` lists: 3,574 router markers at the register
 files' pins, setup 2.7 ps short at SS on two endpoints, 30 scan-input
 slews over the limit, and one fault that cannot be judged while the final
-check fails. The register files must be turned so that their M4 pins face
-a vertical channel, which needs a new floorplan and run.
+check fails. The floorplan on main now mirrors the register files (MY),
+with a pin channel east of each, so that M4 tracks enter their pins. Run
+r09 routed that floorplan in four capped iterations to 74 markers, none
+at a macro, with setup WNS −17.7 ps at SS after global routing. It has
+not reached the final stages or sign-off, so the r07 figures below come
+from the old floorplan.
 
 ## Targets and results
 
@@ -50,7 +54,7 @@ setup WNS −10.6 ps at SS there against −33.2 ps in run r07.
 | SLVT share                           | at most 28%            | 20.7%                                     | r07   | met    |
 | Placed cells                         | about 50,000           | 86,931 (synthesis 85,716)                 | r07   | open   |
 | Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 22,764 um2, 54.0% | r07   | met    |
-| Pins, macros, chains, layers         | floorplan targets      | 26 of 26 checks pass                      | r07   | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 26 of 26 checks pass (32 of 32 with the MY floorplan, r09) | r07, r09 | met |
 | Routing                              | no marker, no open     | 3,574 markers at the register-file pins   | r07   | open   |
 | DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r07   | met    |
 | Static IR drop, VDD / VSS            | 2% per rail            | 0.78% / 1.01%                             | r07   | met    |
