@@ -40,8 +40,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Slews are repaired first: in run r07 the scan inputs of the LMS unit
+# read up to 374.8 ps at SS on extracted wires (limit 320 ps), which the
+# global-routing estimate had not shown. Setup is repaired to 5 ps, since
+# routing the changed nets again took 3.2 ps back in that run.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 global_connect
