@@ -172,7 +172,7 @@ ci:
 
 cts: $(out)/4_cts.odb $(out)/4_cts.rpt
 
-$(out)/cts.hash: $(out)/3_place.odb flow/scripts/cts.tcl $(stage_common) FORCE
+$(out)/cts.hash: $(out)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(out)/4_cts.odb: flow/scripts/cts.tcl $(out)/cts.hash

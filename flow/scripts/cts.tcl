@@ -41,6 +41,24 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The gated branches are the deepest of the tree: in run r10 the latest
+# registers sat three buffer levels below an ICGx1 in LVT, and every other
+# branch was padded to match them. The gates are swapped to the SLVT
+# ICGx2, which has the same pins.
+set gate_master [$db findMaster ICGx2_ASAP7_75t_SL]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "Clock gates swapped to [$gate_master getName]: $gates"
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
@@ -244,6 +262,18 @@ foreach iterm $loads {
 set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
 $buffer setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
 $buffer setPlacementStatus PLACED
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# The window runs from 30 ps below the median to 12 ps above it: the
+# late end is held closer, since it sets the insertion delay, which had
+# no margin in run r07. Run r11 (four threads) took the late arrivals at
+# SS from 253.9 to 307.0 ps to 256.4 to 302.2 ps in one round; a second
+# round found nothing left to move.
+source flow/scripts/clock_balance.tcl
+clock_balance::run clk 30 12 4
 
 global_connect
 detailed_placement
