@@ -24,6 +24,8 @@ r06    6           global rt.  −97.7     −6,938.8    −4.3      0         -
 r07    6           GDS         −2.7      −4.6        3.6       0         3,574  12,486.8    sign-off FAIL: register-file pin access
 r08    6           global rt.  −10.6     −32.4       8.0       0         --     --          square of the scale in the whitening unit
 r09    6           detail rt.  −17.7     −72.8       8.0       0         74     12,437.9    register files MY, no marker at pins
+r10    6           clock tree  −18.4     −63.3       7.4       --        --     --          stock tree: SS spread 69.8 ps
+r11    6           clock tree  0.5       0.0         7.4       --        --     --          SLVT gates, balance: SS spread 45.9 ps
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -32,7 +34,9 @@ parasitics, propagated clocks), and its DRC column counts router markers.
 Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
 holds the figures that ``signoff run --record`` wrote in run r07. The DRC
 count of run r09 is the router's markers after four iterations, and its
-timing is that of global routing.
+timing is that of global routing. Rows r10 and r11 give the timing
+after the clock tree and its repair, with propagated clocks and placement
+parasitics.
 
 Records:
 
@@ -45,3 +49,4 @@ Records:
 - ``r07_first_routing.rst``
 - ``r08_energy_scale.rst``
 - ``r09_macro_orientation.rst``
+- ``r10_clock_balance.rst`` (runs r10 and r11)
