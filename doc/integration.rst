@@ -69,22 +69,44 @@ have only an inverted output, so each chain inverts its data at every flop.
 The views are built from the final database by ``make gds views`` into
 ``build/eepp`` and ``build/views``. The table below lists them.
 
-=====================  ==========================================================
-View                   Content
-=====================  ==========================================================
-``6_final.gds``        layout, with the register files left as empty cells
-``eepp.lef``           abstract, every routing layer obstructed, M9 supply straps
-``eepp_ss.lib``        timing model at SS, one session for this corner alone
-``eepp_tt.lib``        timing model at TT
-``eepp_ff.lib``        timing model at FF
-``eepp.v``             netlist without taps and fillers
-``eepp.spef``          parasitics extracted from the routed layout
-=====================  ==========================================================
+=========================  ======================================================
+View                       Content
+=========================  ======================================================
+``6_final.gds``            layout, with the register files left as empty cells
+``eepp.lef``               abstract, every routing layer obstructed, M9 supply
+                           straps
+``eepp_pins.csv``          pin order: edge, offset from the south-west corner,
+                           layer and centre of every signal pin
+``eepp_ss.lib``            timing model at SS, one session for this corner alone
+``eepp_tt.lib``            timing model at TT
+``eepp_ff.lib``            timing model at FF
+``eepp_ss_early.lib``      early view of the SS model (below)
+``eepp_tt_early.lib``      early view of the TT model
+``eepp_ff_early.lib``      early view of the FF model
+``eepp_func.sdc``          functional constraints as the block was closed,
+                           each port budget a number against a register's
+                           clock pin (``-reference_pin``), measured at SS
+``eepp_shift.sdc``         scan shift constraints, likewise
+``eepp.v``                 netlist without taps and fillers
+``eepp.spef``              parasitics extracted from the routed layout
+=========================  ======================================================
 
-The timing models carry no OCV, and each output has one clock-to-output
-arc, taken from the late arrival. Flat timing of the routed netlists found
-the early arrival at the feed outputs up to 26 ps before the model's (run
-r06 database, SS), so the models read hold at the abutted feed optimistic
-by that much. Hold between abutted copies must be judged with the
-netlists and SPEF (``make pair-timing``). No pin-order file or SDC view is
-written yet.
+The timing models carry no OCV. ``write_timing_model`` gives each clocked
+output one clock-to-output arc per transition, taken from the late
+arrival, so a model alone reads hold at the abutted feed from the
+neighbour's late arrival: 19.0 ps optimistic at SS on the final database
+of run r12. Each model therefore has an early view, the same Liberty with
+each clock-to-output delay table moved by the early arrival less the late
+one (``flow/scripts/views_early.tcl``). A timer reads the model for late
+and the early view for early delays::
+
+   read_liberty -max eepp_ss.lib
+   read_liberty -min eepp_ss_early.lib
+
+With both, two abutted copies agree with flat timing of the routed
+netlists within 5.3 ps for setup and 4.5 ps for hold at SS, TT and FF
+(``make pair-timing``, run r12).
+
+The SDC views are the block's own constraints, read on the final database
+with its parasitics and written by ``write_sdc``; their port budgets follow
+the built tree of this database and are not the SoC's budgets.

@@ -14,11 +14,13 @@ PAIR_DIR      ?= build/pair
 STA           ?= sta
 
 views_corners := ss tt ff
+views_modes   := func shift
 views_env     := FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)
 views_session  = $(views_env) $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
-views: $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef \
-       $(foreach corner,$(views_corners),$(VIEWS_DIR)/eepp_$(corner).lib)
+views: $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv \
+       $(foreach mode,$(views_modes),$(VIEWS_DIR)/eepp_$(mode).sdc) \
+       $(foreach corner,$(views_corners),$(VIEWS_DIR)/eepp_$(corner).lib $(VIEWS_DIR)/eepp_$(corner)_early.lib)
 
 $(VIEWS_DIR)/database.hash: FORCE
 	@mkdir -p $(@D)/logs
@@ -30,9 +32,9 @@ $(VIEWS_DIR)/database.hash: FORCE
 # Abstract, netlist and parasitics
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef &: flow/scripts/views_layout.tcl \
-    flow/scripts/load.tcl $(VIEWS_DIR)/database.hash
-	rm -f $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
+$(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv &: \
+    flow/scripts/views_layout.tcl flow/scripts/load.tcl $(VIEWS_DIR)/database.hash
+	rm -f $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv
 	$(views_session) $< > $(VIEWS_DIR)/logs/layout.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
 
@@ -40,12 +42,25 @@ $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef &: flow/scripts
 # Timing models, one corner a session
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/eepp_%.lib: flow/scripts/views_model.tcl flow/constraints/eepp_views.sdc \
+# Each session writes the model and its early view (views_early.tcl).
+$(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.tcl \
+    flow/scripts/views_early.tcl flow/constraints/eepp_views.sdc \
     flow/constraints/eepp_func.sdc flow/constraints/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
-	rm -f $@
+	rm -f $(VIEWS_DIR)/eepp_$*.lib $(VIEWS_DIR)/eepp_$*_early.lib
 	VIEWS_CORNER=$* $(views_session) $< > $(VIEWS_DIR)/logs/model_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/logs/model_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Constraints, one mode a session
+# ----------------------------------------------------------------------------
+
+$(VIEWS_DIR)/eepp_func.sdc $(VIEWS_DIR)/eepp_shift.sdc: $(VIEWS_DIR)/eepp_%.sdc: \
+    flow/scripts/views_sdc.tcl flow/constraints/eepp_%.sdc flow/constraints/eepp_common.sdc \
+    $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
+	rm -f $@
+	VIEWS_MODE=$* $(views_session) $< > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \
+	  || { tail -n 20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1; }
 
 # ============================================================================
 # Pair of abutted copies
@@ -57,15 +72,27 @@ pair-timing: views
 	$(pair_env) $(PYTHON) scripts/pair_timing.py --views $(VIEWS_DIR) --build $(PAIR_DIR)
 
 # The comparison must fail on views whose typical model has the arc from
-# clk to feed_out[0] 40 ps late. The netlist and parasitics are linked.
-pair-timing-fault: views
-	rm -rf $(PAIR_DIR)/fault && mkdir -p $(PAIR_DIR)/fault/views
-	for view in eepp.v eepp.spef; do \
-	  ln -s $(abspath $(VIEWS_DIR))/$$view $(PAIR_DIR)/fault/views/$$view; \
+# clk to feed_out[0] 40 ps late (setup), and on views whose typical early
+# view has it 40 ps late (hold). The netlist and parasitics are linked.
+pair_fault_views = for view in eepp.v eepp.spef eepp_tt.lib eepp_tt_early.lib; do \
+	  ln -sf $(abspath $(VIEWS_DIR))/$$view $(PAIR_DIR)/fault/$(1)/views/$$view; \
 	done
-	SOURCE_LIB=$(VIEWS_DIR)/eepp_tt.lib DAMAGED_LIB=$(PAIR_DIR)/fault/views/eepp_tt.lib \
+
+pair-timing-fault: views
+	rm -rf $(PAIR_DIR)/fault && mkdir -p $(PAIR_DIR)/fault/late/views $(PAIR_DIR)/fault/early/views
+	$(call pair_fault_views,late)
+	rm $(PAIR_DIR)/fault/late/views/eepp_tt.lib
+	SOURCE_LIB=$(VIEWS_DIR)/eepp_tt.lib DAMAGED_LIB=$(PAIR_DIR)/fault/late/views/eepp_tt.lib \
 	  tclsh tests/faults/late_feed_arc.tcl
-	! $(pair_env) $(PYTHON) scripts/pair_timing.py --views $(PAIR_DIR)/fault/views --build $(PAIR_DIR)/fault --corners tt \
-	  > $(PAIR_DIR)/fault/pair.log 2>&1
-	grep "FAIL" $(PAIR_DIR)/fault/pair.log
-	grep -q "FAIL  tt  setup_match" $(PAIR_DIR)/fault/pair.log
+	! $(pair_env) $(PYTHON) scripts/pair_timing.py --views $(PAIR_DIR)/fault/late/views \
+	  --build $(PAIR_DIR)/fault/late --corners tt > $(PAIR_DIR)/fault/late/pair.log 2>&1
+	grep "FAIL" $(PAIR_DIR)/fault/late/pair.log
+	grep -q "FAIL  tt  setup_match" $(PAIR_DIR)/fault/late/pair.log
+	$(call pair_fault_views,early)
+	rm $(PAIR_DIR)/fault/early/views/eepp_tt_early.lib
+	SOURCE_LIB=$(VIEWS_DIR)/eepp_tt_early.lib DAMAGED_LIB=$(PAIR_DIR)/fault/early/views/eepp_tt_early.lib \
+	  tclsh tests/faults/late_feed_arc.tcl
+	! $(pair_env) $(PYTHON) scripts/pair_timing.py --views $(PAIR_DIR)/fault/early/views \
+	  --build $(PAIR_DIR)/fault/early --corners tt > $(PAIR_DIR)/fault/early/pair.log 2>&1
+	grep "FAIL" $(PAIR_DIR)/fault/early/pair.log
+	grep -q "FAIL  tt  hold_match" $(PAIR_DIR)/fault/early/pair.log

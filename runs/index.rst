@@ -26,13 +26,15 @@ r08    6           global rt.  −10.6     −32.4       8.0       0         -- 
 r09    6           detail rt.  −17.7     −72.8       8.0       0         74     12,437.9    register files MY, no marker at pins
 r10    6           clock tree  −18.4     −63.3       7.4       --        --     --          stock tree: SS spread 69.8 ps
 r11    6           clock tree  0.5       0.0         7.4       --        --     --          SLVT gates, balance: SS spread 45.9 ps
+r12    6           GDS         3.4       0.0         4.3       0         0      12,433.9    SIGNOFF PASS; pair timing met
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
-r07 row gives the full sign-off run on the final database (extracted
-parasitics, propagated clocks), and its DRC column counts router markers.
+r07 and r12 rows give the full sign-off runs on the final database
+(extracted parasitics, propagated clocks), and their DRC columns count
+router markers.
 Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
-holds the figures that ``signoff run --record`` wrote in run r07. The DRC
+holds the figures that ``signoff run --record`` wrote in run r12. The DRC
 count of run r09 is the router's markers after four iterations, and its
 timing is that of global routing. Rows r10 and r11 give the timing
 after the clock tree and its repair, with propagated clocks and placement
@@ -50,3 +52,4 @@ Records:
 - ``r08_energy_scale.rst``
 - ``r09_macro_orientation.rst``
 - ``r10_clock_balance.rst`` (runs r10 and r11)
+- ``r12_signoff.rst``

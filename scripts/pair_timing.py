@@ -189,7 +189,8 @@ def main():
         found = {}
         for way in WAYS:
             needed = [os.path.join(views, name) for name in
-                      ([f"eepp_{corner}.lib"] if way == "model" else ["eepp.v", "eepp.spef"])]
+                      ([f"eepp_{corner}.lib", f"eepp_{corner}_early.lib"] if way == "model"
+                       else ["eepp.v", "eepp.spef"])]
             missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
             try:
                 if missing:

@@ -12,8 +12,11 @@ set process  [string toupper $corner]
 # Libraries and netlists
 # ----------------------------------------------------------------------------
 
+# The model carries the late clock-to-output arcs and its early view the
+# early ones (views_early.tcl).
 if {$way eq "model"} {
-  read_liberty $views/eepp_$corner.lib
+  read_liberty -max $views/eepp_$corner.lib
+  read_liberty -min $views/eepp_${corner}_early.lib
 } else {
   foreach flavour {RVT LVT SLVT} {
     foreach {group release} {AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz INVBUF 220122.lib.gz SEQ 220123.lib} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# views_layout.tcl : abstract LEF, netlist and SPEF of the macro
+# views_layout.tcl : abstract LEF, netlist, pin order and SPEF of the macro
 # ============================================================================
 
 source flow/scripts/load.tcl
@@ -24,6 +24,46 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 write_verilog -remove_cells $physical $views/eepp.v
+
+# ----------------------------------------------------------------------------
+# Pin order
+# ----------------------------------------------------------------------------
+
+# One line per signal pin: edge, offset along that edge from the
+# south-west corner of the die (x on the north and south edges, y on the
+# east and west edges), layer and centre, in um, sorted by edge and offset.
+set die    [[ord::get_db_block] getDieArea]
+set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+set pins   {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set west  [expr {$x - [$die xMin] / double($dbu)}]
+      set east  [expr {[$die xMax] / double($dbu) - $x}]
+      set south [expr {$y - [$die yMin] / double($dbu)}]
+      set north [expr {[$die yMax] / double($dbu) - $y}]
+      set nearest [lindex [lsort -real -index 1 [list [list west $west] [list east $east] \
+                                                       [list south $south] [list north $north]]] 0 0]
+      set offset [expr {$nearest in {west east} ? $south : $west}]
+      lappend pins [list $nearest $offset [$bterm getName] [$bterm getIoType] \
+                      [[$box getTechLayer] getName] $x $y]
+    }
+  }
+}
+if {[llength $pins] == 0} {
+  error "no pins in $::env(VIEWS_ODB)"
+}
+set file [open $views/eepp_pins.csv w]
+puts $file "# eepp_pins.csv : pin order of the macro, written by flow/scripts/views_layout.tcl"
+puts $file "edge,offset_um,pin,direction,layer,x_um,y_um"
+foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
+  lassign $pin edge offset name direction layer x y
+  puts $file [format "%s,%.3f,%s,%s,%s,%.3f,%.3f" $edge $offset $name [string tolower $direction] $layer $x $y]
+}
+close $file
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -41,3 +41,14 @@ read_spef $views/eepp.spef
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name eepp_$corner -cell_name eepp $views/eepp_$corner.lib
+
+# ----------------------------------------------------------------------------
+# Early view
+# ----------------------------------------------------------------------------
+
+# The model's clock-to-output arcs follow the late arrival only, so hold
+# across an abutment is read from a second view (views_early.tcl).
+source [file join [file dirname [info script]] views_early.tcl]
+
+views_early::write $views/eepp_$corner.lib $views/eepp_${corner}_early.lib \
+  eepp_${corner}_early [views_early::arrival_shifts]

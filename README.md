@@ -12,59 +12,76 @@ and corrected decisions leave on the north edge.
 
 ![Routed layout, coloured by unit](doc/images/routed.png)
 
-The picture shows the final database of run r07, coloured by unit
+The picture shows the final database of run r12, coloured by unit
 (`make final` writes it with `flow/scripts/image.tcl`). The placed layout
 of the same run is in [doc/images/placed.png](doc/images/placed.png).
 
-The macro is **not signed off**. Run r07 went from synthesis to GDS with
-the committed flow, and `make signoff` gave SIGNOFF FAIL on four checks,
-which `signoff/pending` lists: 3,574 router markers at the register
-files' pins, setup 2.7 ps short at SS on two endpoints, 30 scan-input
-slews over the limit, and one fault that cannot be judged while the final
-check fails. The floorplan on main now mirrors the register files (MY),
-with a pin channel east of each, so that M4 tracks enter their pins. Run
-r09 routed that floorplan in four capped iterations to 74 markers, none
-at a macro, with setup WNS −17.7 ps at SS after global routing. It has
-not reached the final stages or sign-off, so the r07 figures below come
-from the old floorplan.
+The macro is **signed off**. Run r12 built the layout from a clean
+checkout of commit `98dd816` to GDS with the committed flow, and
+`make signoff` on it gave `SIGNOFF PASS eepp: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, record`, with the project's own checks
+(floorplan and scan, final clock and share checks, scan shift, four-state
+reset) passing. The first `make signoff` of run r12 gave SIGNOFF FAIL only
+on five pending rows under which nothing failed any more; the rows were
+removed and the second run, on the same build folder, reran the checks
+alone. The pair comparison (`make views pair-timing`) passes at every
+corner with the early timing views that the views stage now writes beside
+the models; with the models alone, hold at SS was 19.0 ps apart.
+`signoff/pending` lists nothing. The planned size is the one open target.
 
 ## Targets and results
 
 The table lists the targets of the specification against the measured
 results, with the run that gave each figure. Runs are described in
-[runs/](runs/index.rst). The r07 figures come from `make signoff` on the
-RTL and flow of commit `4356994`, with `DETAILED_ROUTE_END_ITER=6`. The RTL
-has since changed once (run r08: the whitening unit forms the square of
-the energy scale), which was taken through global routing only, with
-setup WNS −10.6 ps at SS there against −33.2 ps in run r07.
+[runs/](runs/index.rst), run r12 in
+[runs/r12_signoff.rst](runs/r12_signoff.rst). Figures come from
+`signoff run signoff/eepp.toml` and the project's checks on the final
+database of run r12, at eight threads.
 
 | Target                               | Limit                  | Measured                                  | Run   | Status |
 |--------------------------------------|------------------------|-------------------------------------------|-------|--------|
-| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r07 bench | met |
-| Block latency                        | at most 26 cycles      | 23                                        | r07 bench | met |
-| Bench runs, gate-level runs          | all pass               | 12 of 12 on RTL, 24 of 24 on both netlists | r07  | met    |
-| Coverage, lines / branches           | 90%                    | 99.7% / 99.0%                             | r07   | met    |
-| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r07   | met    |
-| Setup, SS / TT / FF                  | slack ≥ 0              | −2.7 / 79.3 / 120.4 ps (TNS −4.6 ps)      | r07   | open   |
-| Hold, SS / TT / FF                   | slack ≥ 0              | 22.3 / 12.0 / 3.6 ps                      | r07   | met    |
-| Slew, capacitance, fanout            | Liberty and SDC limits | 30 scan inputs over 320 ps (worst 374.8)  | r07   | open   |
-| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 350.3 / 276.2 / 239.0 ps                  | r07   | open   |
-| Clock skew, SS / TT / FF             | at most 80 ps          | 70.7 / 59.1 / 53.8 ps                     | r07   | met    |
-| West and east port registers         | within 40 ps           | 11.0 / 10.7 / 10.9 ps                     | r07   | met    |
-| SLVT share                           | at most 28%            | 20.7%                                     | r07   | met    |
-| Placed cells                         | about 50,000           | 86,931 (synthesis 85,716)                 | r07   | open   |
-| Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 22,764 um2, 54.0% | r07   | met    |
-| Pins, macros, chains, layers         | floorplan targets      | 26 of 26 checks pass (32 of 32 with the MY floorplan, r09) | r07, r09 | met |
-| Routing                              | no marker, no open     | 3,574 markers at the register-file pins   | r07   | open   |
-| DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r07   | met    |
-| Static IR drop, VDD / VSS            | 2% per rail            | 0.78% / 1.01%                             | r07   | met    |
-| Crossings, structure, equivalence    | listed and proved      | pass                                      | r07   | met    |
-| Four-state reset (R7), scan shift    | no unknown; 9 chains   | 0 of 12,656 unknown; 9 chains, 10,477 flops | r07 | met    |
-| Pair timing against flat netlists    | within 15 ps           | setup within 4.8 ps; hold 20.3 / 14.7 / 11.5 ps apart at SS / TT / FF | r07 | open |
+| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r12 bench | met |
+| Block latency                        | at most 26 cycles      | 23                                        | r12 bench | met |
+| Bench runs, gate-level runs          | all pass               | 12 of 12 on RTL, 24 of 24 on both netlists | r12   | met    |
+| Coverage, lines / branches           | 90%                    | 99.7% / 99.0%                             | r12   | met    |
+| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r12   | met    |
+| Setup, SS / TT / FF                  | slack ≥ 0              | 3.4 / 81.8 / 121.1 ps (TNS 0)             | r12   | met    |
+| Hold, SS / TT / FF                   | slack ≥ 0              | 26.9 / 14.1 / 4.3 ps                      | r12   | met    |
+| Slew, capacitance, fanout            | Liberty and SDC limits | 0 pins over; worst slew 287.2 ps (320)    | r12   | met    |
+| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 297.0 / 237.4 / 209.4 ps                  | r12   | met    |
+| Clock skew, SS / TT / FF             | at most 80 ps          | 41.5 / 37.7 / 37.7 ps                     | r12   | met    |
+| West and east port registers         | within 40 ps           | 23.2 / 22.3 / 22.6 ps                     | r12   | met    |
+| SLVT share                           | at most 28%            | 18.5%                                     | r12   | met    |
+| Placed cells                         | about 50,000           | 85,894 (synthesis 85,494)                 | r12   | open   |
+| Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 22,764 um2, 54.0% | r12   | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r12   | met    |
+| Routing                              | no marker, no open     | 0 markers, 0 opens, 0 shorts              | r12   | met    |
+| DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r12   | met    |
+| Static IR drop, VDD / VSS            | 2% per rail            | 0.79% / 0.86%                             | r12   | met    |
+| Crossings, structure, equivalence    | listed and proved      | pass                                      | r12   | met    |
+| Four-state reset (R7), scan shift    | no unknown; 9 chains   | 0 of 12,656 unknown; 9 chains, 10,485 flops | r12 | met    |
+| Pair timing against flat netlists    | within 15 ps           | setup within 5.3 ps, hold within 4.5 ps at SS, TT and FF | r12 | met |
 
-The size is the other open item. At `NUM_EVENTS` = 6, the lowest accepted
-value, synthesis gives 85,716 cells against the planned 44,000; the
-reasons are in [run r01](runs/r01_trial_synthesis.rst).
+The size is the open target. At `NUM_EVENTS` = 6, the lowest accepted
+value, synthesis gives 85,494 cells against the planned 44,000; the
+reasons are in [run r01](runs/r01_trial_synthesis.rst). The locked limits
+give `cells = 100000`, which their comment calls a ceiling of twice the
+planned 50,000, and the sign-off command reads it as the planned size
+(`80346 cells (at most 1.5e+05), buffers and ties aside; 100000 planned`).
+The target in this table stays the specification's, about 50,000 placed
+cells, and it is missed.
+
+Known weaknesses, as the runs found them:
+
+- One control mutant survives (mutant 98: the core reset stuck at 0 in the
+  lane table's capture gate enable, `rtl/eepp_lane_table.sv`); the
+  control figure is 95% against 70%.
+- The register files have a typical Liberty view only, so every path that
+  touches them is an estimate at SS and FF, derated by 10% instead of 5%.
+- Static IR drop is computed with ideal supplies at the M9 pin shapes.
+- The pair comparison rests on the early views, which move each
+  clock-to-output table of a model by one measured figure per output and
+  transition; the slew tables of the early views are the late ones.
 
 ## Repository
 
@@ -123,11 +140,16 @@ checks, which `signoff` does not make:
 | `make check-final`      | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics |
 | `make scan-sim`         | shift through all nine chains of the final netlist                |
 | `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
-| `make pair-timing`      | two abutted copies, timing models against flat netlists (`make views` first) |
+| `make pair-timing`      | two abutted copies, timing models and their early views against flat netlists (`make views` first) |
 
 Each check has a deliberate fault beside it (`*-fault` targets and the
 `[[fault]]` entries of `signoff/eepp.toml`). Items that are not met stand
 in `signoff/pending` with their figures and causes.
+
+`make views` writes the hand-off views from the final database into
+`build/views`: the abstract LEF, the pin order, the Liberty models at SS,
+TT and FF with their early views, the SDC of each mode, the netlist and
+the SPEF. The integration notes (section Hand-off views) describe them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make
