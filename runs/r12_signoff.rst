@@ -171,5 +171,7 @@ matched its inputs, so no layout stage ran, and the checks gave:
    SIGNOFF PASS eepp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 ``runs/signoff.csv`` holds the figures that this run recorded. The
-pair-timing row was then removed as well, and ``signoff/pending`` is
-empty.
+pair-timing row was then removed as well, and ``signoff/pending`` holds
+one project row, the placed cell count against the plan, which the
+sign-off command does not judge (its size check bounds the count at 1.5
+times the locked ``cells`` figure).

@@ -27,7 +27,8 @@ removed and the second run, on the same build folder, reran the checks
 alone. The pair comparison (`make views pair-timing`) passes at every
 corner with the early timing views that the views stage now writes beside
 the models; with the models alone, hold at SS was 19.0 ps apart.
-`signoff/pending` lists nothing. The planned size is the one open target.
+The planned size is the one open target, and the only row of
+`signoff/pending`.
 
 ## Targets and results
 
