@@ -76,7 +76,13 @@ Known weaknesses, as the runs found them:
 
 - One control mutant survives (mutant 98: the core reset stuck at 0 in the
   lane table's capture gate enable, `rtl/eepp_lane_table.sv`); the
-  control figure is 95% against 70%.
+  control figure is 95% against 70%. No test kills it yet, and none may
+  be able to: the gated register `entry` has no reset, so the reset term
+  only loads it with the register file's read data during reset, and the
+  pattern fetch sets `entry_valid` (reset to 0) only in the cycle that
+  captures. This was read in the lane table, the pattern fetch and the
+  top-level wiring to the whitening unit, not through the whitening unit's
+  own use of `entry`, so the mutant is not shown to be equivalent.
 - The register files have a typical Liberty view only, so every path that
   touches them is an estimate at SS and FF, derated by 10% instead of 5%.
 - Static IR drop is computed with ideal supplies at the M9 pin shapes.
