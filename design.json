@@ -15,6 +15,7 @@
     "rtl/eepp_feed_repeat.sv",
     "rtl/eepp_lane_table.sv",
     "rtl/eepp_lms.sv",
+    "rtl/eepp_lms_error.sv",
     "rtl/eepp_pattern_fetch.sv",
     "rtl/eepp_rank_choice.sv",
     "rtl/eepp_rank_merge.sv",

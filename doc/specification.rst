@@ -16,7 +16,7 @@ detector's equalized samples and hard decisions, four positions per clock
 cycle, finds the most likely error events in each 64-position parity block
 and flips the decisions of the best single event or pair of events that
 clears the block's 2-bit parity syndrome. Its pattern tables adapt by LMS
-while it runs.
+on the corrected sequence while it runs.
 
 The macro is placed four times in the SoC, as two abutted copies in a row for
 each actuator. The feed enters on the west edge and is repeated unchanged on
@@ -108,9 +108,11 @@ clocks at 10 ns, with 4 ns of each period given to the tester at every port.
 While the synchronized core reset is asserted, the core clears the enable,
 the copy number, the target, the step sizes, the normalization target, the
 counters, the framing state and every valid token of the pipeline. Nothing
-leaves on ``corr_valid`` from a sector that was in flight, and no table
-update from it is made. The master table and the four lane tables keep their
-contents, so they remain equal to each other. Software must load every table
+leaves on ``corr_valid`` from a sector that was in flight, and no further
+table update from it is made. Updates that were written to the master before
+the reset are in the lane tables too, because the lane write follows every
+master write. The master table and the four lane tables therefore keep equal
+contents. Software must load every table
 entry after power-up. ``feed_out`` is not affected.
 
 An APB access in flight when the core enters reset ends with PSLVERR, unless
@@ -373,31 +375,73 @@ log-variance term is loaded over APB and is not adapted.
 7.2 Update rule
 ---------------
 
-One position is updated in each cycle of a selected sector, partial last
-blocks included: the position of lane *c* mod 4 of sector cycle *c*, when
-that position is at least 2. The update uses the *w* and *z* computed from
-the lane fetch made for that position. Every update writes the whole entry,
-the log-variance term included, to the lane tables. With the
-step shifts μ\ :sub:`p` and μ\ :sub:`s` (0 to 15) and the normalization target
-*K* (NORM register), the update of entry *i*\ [*k*] is
+Adaptation trains on the corrected sequence. One position is updated in each
+cycle *c* ≥ 1 of a selected sector, partial last blocks included: position
+*k* = 4 *c* + *c* mod 4, the position of lane *c* mod 4. Sector cycle 0 makes
+no update. The corrected decisions *â* are the decisions after the flips of
+section 6.5 (a partial block is not corrected). The error and the entry of the
+update come from *â*:
 
-   *Pn* ← sat\ :sub:`25`\ ( *Pn* + *w*\ [*k*] *e*\ [*k*\ −*n*] · 2\ :sup:`15−μp` ),  *n* = 1, 2, 3
+   *ê*\ [*k*] = sat\ :sub:`8`\ ( *y*\ [*k*] − *g*\ :sub:`0` *â*\ [*k*] − *g*\ :sub:`1` *â*\ [*k*\ −1] − *g*\ :sub:`2` *â*\ [*k*\ −2] )
 
-   *S* ← satu\ :sub:`25`\ ( *S* + (*K* − \|*z*\ [*k*]\|) · 2\ :sup:`15−μs` )
+   *î*\ [*k*] = 16 *â*\ [*k*\ −2] + 8 *â*\ [*k*\ −1] + 4 *â*\ [*k*] + 2 *â*\ [*k*\ +1] + *â*\ [*k*\ +2]
 
-where satu\ :sub:`25` limits to 0 .. 2\ :sup:`25` − 1. The products are exact,
-and *e* of a position before 2 is 0. Updates to one entry on consecutive
-cycles all accumulate: each update adds to the result of the one before.
+with pad decisions of 0 after the sector's last position. *î*\ [*k*] is the
+stored index *i*\ [*k*] with the flips of positions *k* − 2 to *k* + 2
+applied. Because *k* ≥ 5, the error window of every update (positions *k* − 5
+to *k*) lies inside the sector. Positions *k* + 1 and *k* + 2 of a block's last
+positions lie in the next block, whose flips are then applied too.
+
+The whitening terms of the update use the lane fields *p*\ 1, *p*\ 2, *p*\ 3
+and *s* of master entry *î*\ [*k*] as it stands after every update from feed
+cycles up to *t* − ``WHITEN_LAG``, with ``WHITEN_LAG`` = 8, where *t* is the
+feed cycle of the update's own position. The updates of the seven cycles
+before it are not in these terms.
+
+   *ŵ* = sat\ :sub:`10`\ ( *ê*\ [*k*] − ⌊ (*p*\ 1 *ê*\ [*k*\ −1] + *p*\ 2 *ê*\ [*k*\ −2] + *p*\ 3 *ê*\ [*k*\ −3]) / 2\ :sup:`8` ⌋ )
+
+   *ẑ* = sat\ :sub:`10`\ ( ⌊ *ŵ* *s* / 2\ :sup:`8` ⌋ )
+
+With the step shifts μ\ :sub:`p` and μ\ :sub:`s` (0 to 15) and the
+normalization target *K* (NORM register), the update of entry *î*\ [*k*] is
+
+   *Pn* ← sat\ :sub:`25`\ ( *Pn* + *ŵ* *ê*\ [*k*\ −*n*] · 2\ :sup:`15−μp` ),  *n* = 1, 2, 3
+
+   *S* ← satu\ :sub:`25`\ ( *S* + (*K* − \|*ẑ*\|) · 2\ :sup:`15−μs` )
+
+where satu\ :sub:`25` limits to 0 .. 2\ :sup:`25` − 1. The products are
+exact. The sums are taken on the entry as every earlier update left it, so
+updates to one entry on consecutive cycles all accumulate. Every update writes
+the whole entry, the log-variance term included, to the lane tables.
 
 7.3 Lane write-back and visibility
 ----------------------------------
 
 Every master write, from an update or from APB, is written to the same entry
-of all four lane tables. An update made from a position that arrives in cycle
-*c* (counted on ``feed_in``) is seen by the table fetch of every position that
-arrives in cycle *c* + ``LMS_LAG`` or later, with ``LMS_LAG`` = 10, and by no
-fetch of a position that arrives earlier. This holds across sector boundaries,
-whatever the idle cycles between sectors.
+of all four lane tables one edge later. An update made from a position that
+arrives in cycle *c* (counted on ``feed_in``) is seen by the table fetch of
+every position that arrives in cycle *c* + ``LMS_LAG`` or later, with
+``LMS_LAG`` = 47, and by no fetch of a position that arrives earlier. This
+holds across sector boundaries, whatever the idle cycles between sectors.
+
+The LMS unit takes each word from the delay buffer in the cycle in which its
+corrected decisions leave on the north edge. The table below gives the edge
+of each step, counted as in section 9 from the edge that samples the update's
+position on ``feed_in``. The lane table read of a fetch at edge *c* + 50 is
+the first to return the word written at edge *c* + 49.
+
+========================================  ====  ==========================================
+Step                                      Edge  Note
+========================================  ====  ==========================================
+word and corrected decisions              38    beside the output register
+corrected errors of the word              39    the previous word's last two decisions
+corrected index and update errors         40    the next word's flips at *k* + 1, *k* + 2
+master read for the whitening terms       41    sees master writes up to edge 40
+whitening products, *ŵ*, *ẑ*              42–44
+tap products, step shift, clamp           45–47
+master write                              48    *c* + 40 + ``WHITEN_LAG``
+lane table write                          49
+========================================  ====  ==========================================
 
 8. Configuration, enable and counters
 =====================================
@@ -406,8 +450,9 @@ Configuration is the copy number, the target, the step sizes, the
 normalization target and the master table. A configuration write is accepted
 only when the enable bit is clear and the block is idle. The block is busy
 from the start of a selected sector until the last of its positions has left
-on the north edge and its last table update is written, which is at most
-``OUTPUT_DELAY`` + 2 cycles after its last cycle on ``feed_in``. A
+on the north edge and its last table update is written to the lane tables.
+STATUS.BUSY falls at edge *c* + 50, where *c* is the edge that samples the
+sector's last cycle, which is 12 cycles after that cycle's output. A
 configuration write while enabled or busy completes with PSLVERR and changes
 nothing. Clearing the enable while a sector is in flight therefore stops no
 sector, and configuration is accepted as soon as the sector has drained,
@@ -445,12 +490,13 @@ correlators, score          14               window reaches *F*\ [*k*\ +4]
 ranker, block choice        35               counted from the block's first cycle
 correction record           37               flips of the next block to leave
 output register             38               ``OUTPUT_DELAY``
-LMS sum (master write)      11               lane tables written at edge 12
+LMS master write            48               lane tables written at edge 49 (section 7.3)
 ==========================  ===============  ===========================================
 
 A block's first corrected bits leave 23 cycles after its last position is
-sampled. The delay buffer holds each cycle's decisions and framing flags from their
-write at edge 3 to their read at edge 36, 33 entries of its 64. The register-to-register
+sampled. The delay buffer holds each cycle's samples, decisions, pattern
+indices and framing flags from their write at edge 3 to their read at edge 36,
+33 entries of its 64. The register-to-register
 budget at SS is about 630 ps of cells and wire: 889 ps less 27 ps
 uncertainty, 82 ps clock-to-output, 25 ps setup, 80 ps skew and 15 ps clock
 derate, with 5% data derate on the rest.
@@ -465,8 +511,22 @@ module.
 Instance            Macro                Size (um)         Use
 ==================  ===================  ================  =============================================
 lane table 0..3     fakeregfile_32x46    6.08 x 16.80      lane pattern table, read each cycle
-delay buffer        fakeregfile_64x64    8.36 x 28.00      decisions and framing flags of each cycle
+delay buffer        fakeregfile_64x64    8.36 x 28.00      samples, decisions and pattern indices
 ==================  ===================  ================  =============================================
+
+The delay buffer word of each cycle is laid out as follows. Bits 63 and 62
+are never written.
+
+=======  ==========================================================
+Bits     Field
+=======  ==========================================================
+3 : 0    decisions, position *p* in bit *p*
+4        first cycle of the sector
+5        last cycle of the sector
+9 : 6    cycle within the block
+41 : 10  samples, position *p* in bits 10 + 8 *p* upward
+61 : 42  pattern indices *i*\ [*k*], position *p* in bits 42 + 5 *p* upward
+=======  ==========================================================
 
 A read and a write of the same address at the same edge return the old word.
 The read data is registered directly. The macros have only a typical timing
@@ -499,5 +559,10 @@ has its test enable on ``scan_en``. The mode ``shift`` is timed at 100 MHz.
 ========
 
 ``NUM_EVENTS`` is chosen from 6 to 10 so that the placed cell count comes
-nearest 50,000, which is about 44,000 synthesized cells. The run records
-give the counts by unit.
+nearest the planned size. The first estimate was 50,000 placed cells. Trial
+synthesis gave 98,932 cells at 8 event types and 85,494 at 6 (run r01),
+because the correlator bank and the LMS unit's selections of 106-bit master
+entries are larger than first estimated. ``NUM_EVENTS`` is therefore 6, its
+lowest value, and the planned size is corrected to about 89,000 placed cells,
+which includes the adaptation from the delay buffer (section 7.2). The run
+records give the counts by unit.

@@ -19,7 +19,8 @@ LANES           = 4
 BLOCK_POSITIONS = 64
 BLOCK_CYCLES    = 16
 OUTPUT_DELAY    = 38
-LMS_LAG         = 10
+LMS_LAG         = 47
+WHITEN_LAG      = 8
 TABLE_ENTRIES   = 32
 MASTER_BITS     = 25
 FRACTION_BITS   = 15
@@ -253,18 +254,28 @@ class PatternTables:
 
     Every lane holds the same copy, so one copy is kept. An update made from
     feed cycle c reaches it for fetches of feed cycle c + LMS_LAG and later.
+    The whitening of an update reads a view of the master that holds the
+    updates from feed cycles up to WHITEN_LAG before its own.
     """
 
     def __init__(self, table):
         self.master = [list(entry) for entry in table]
         self.lane = [lane_entry(entry) for entry in self.master]
+        self.view = list(self.lane)
         self.pending = deque()
+        self.view_pending = deque()
 
     def fetch(self, cycle, index):
         while self.pending and self.pending[0][0] <= cycle - LMS_LAG:
             _, entry, value = self.pending.popleft()
             self.lane[entry] = value
         return self.lane[index]
+
+    def whitening_entry(self, cycle, index):
+        while self.view_pending and self.view_pending[0][0] <= cycle - WHITEN_LAG:
+            _, entry, value = self.view_pending.popleft()
+            self.view[entry] = value
+        return self.view[index]
 
     def update(self, cycle, index, w, z, past_errors, config):
         entry = self.master[index]
@@ -278,6 +289,7 @@ class PatternTables:
                                      MASTER_BITS)
 
         self.pending.append((cycle, index, lane_entry(entry)))
+        self.view_pending.append((cycle, index, lane_entry(entry)))
 
 
 # ============================================================================
@@ -332,14 +344,6 @@ def target_correlation(target):
     """R0, R1 and R2 of the target."""
     g0, g1, g2 = target
     return (g0 * g0 + g1 * g1 + g2 * g2, g0 * g1 + g1 * g2, g0 * g2)
-
-
-def filtered_error(x, target):
-    """F of every position, with pad values of 0 past the sector end."""
-    g0, g1, g2 = target
-    padded = list(x) + [0, 0]
-    return [g0 * padded[k] + g1 * padded[k + 1] + g2 * padded[k + 2]
-            for k in range(len(x))]
 
 
 def event_score(offsets, k, decisions, filtered, q, log_variance, correlation):
@@ -423,78 +427,124 @@ class BlockResult:
     kept:         dict  = field(default_factory=dict)
 
 
+def rank_block(block, decisions, filtered, q, log_variance, correlation, config):
+    """Rank one whole block. Returns its result and the flipped positions."""
+    base = BLOCK_POSITIONS * block
+    syndrome = block_syndrome(decisions[base:base + BLOCK_POSITIONS])
+    if syndrome == 0:
+        return BlockResult(0, block, syndrome, "clean"), []
+
+    candidates = []
+    for offset in range(BLOCK_POSITIONS):
+        k = base + offset
+        if k < 2:
+            continue
+        for event in range(config.num_events):
+            offsets = EVENTS[event]
+            if offset + offsets[-1] >= BLOCK_POSITIONS:
+                continue
+            score = event_score(offsets, k, decisions, filtered, q[k],
+                                log_variance[k], correlation)
+            if score > 0:
+                candidates.append(Candidate(score, k, event,
+                                            syndrome_change(event, offset),
+                                            k + offsets[-1]))
+
+    kept = keep_best(candidates)
+    chosen = choose_option(kept, syndrome)
+    if chosen is None:
+        return BlockResult(0, block, syndrome, "failed", (), kept), []
+
+    flips = [candidate.position + offset
+             for candidate in chosen for offset in EVENTS[candidate.event]]
+    return BlockResult(0, block, syndrome, "corrected", chosen, kept), flips
+
+
 def process_sector(sector, words, config, tables):
-    """Process one selected sector. Returns corrected decisions and block results."""
+    """Process one selected sector. Returns corrected decisions and block results.
+
+    The forward path runs cycle by cycle. Each whole block is ranked and
+    corrected once its scores are known, and the LMS update of each cycle is
+    made from the corrected sequence before the first fetch that sees it.
+    """
     cycles = sector.cycles
     count = LANES * cycles
     samples = [sample for word in words for sample in word.samples]
     decisions = [bit for word in words for bit in word.decisions]
+    corrected = list(decisions)
+    whole_blocks = cycles // BLOCK_CYCLES
+    g0, g1, g2 = config.target
 
     errors = reconvolve(samples, decisions, config.target)
-
-    def error_at(position):
-        return errors[position] if position >= 0 else 0
-
-    # Whitening with the tables as each fetch sees them, and LMS updates
     index = [pattern_index(decisions, k) for k in range(count)]
     whitened = [None] * count
     log_variance = [0] * count
+    correlation = target_correlation(config.target)
+
+    # Ranking, once x is known up to two positions past the block
+    results = []
+    ranked = 0
+
+    def x_at(position):
+        return whitened[position].x if position < count else 0
+
+    def rank_ready(known):
+        nonlocal ranked
+        while ranked < whole_blocks:
+            end = BLOCK_POSITIONS * (ranked + 1) + 2
+            if end > known and known < count:
+                return
+            filtered = {}
+            for k in range(BLOCK_POSITIONS * ranked, min(end, count)):
+                filtered[k] = g0 * x_at(k) + g1 * x_at(k + 1) + g2 * x_at(k + 2)
+            q = {k: whitened[k].q for k in range(BLOCK_POSITIONS * ranked,
+                                                  BLOCK_POSITIONS * (ranked + 1))}
+            result, flips = rank_block(ranked, decisions, filtered, q, log_variance,
+                                       correlation, config)
+            result.sector_first = sector.first
+            for position in flips:
+                corrected[position] ^= 1
+            results.append(result)
+            ranked += 1
+
+    # LMS updates from the corrected sequence
+    updated = 1
+
+    def corrected_error(position):
+        if position < 2:
+            return 0
+        ideal = (g0 * corrected[position] + g1 * corrected[position - 1]
+                 + g2 * corrected[position - 2])
+        return saturate(samples[position] - ideal, 8)
+
+    def update_ready(last):
+        nonlocal updated
+        while updated <= last:
+            k = LANES * updated + updated % LANES
+            needed = min(k + 2, count - 1) // BLOCK_POSITIONS
+            if needed < whole_blocks and needed >= ranked:
+                raise RuntimeError("LMS update ahead of its block's correction")
+            cycle = sector.first + updated
+            past = tuple(corrected_error(k - n) for n in (1, 2, 3))
+            entry = tables.whitening_entry(cycle, pattern_index(corrected, k))
+            terms = whiten(corrected_error(k), past, entry)
+            tables.update(cycle, pattern_index(corrected, k), terms.w, terms.z, past, config)
+            updated += 1
+
+    # Forward path
     for c in range(cycles):
         cycle = sector.first + c
+        update_ready(min(c - LMS_LAG, cycles - 1))
         for lane in range(LANES):
             k = LANES * c + lane
             entry = tables.fetch(cycle, index[k])
-            past = (error_at(k - 1), error_at(k - 2), error_at(k - 3))
+            past = tuple(errors[k - n] if k >= n else 0 for n in (1, 2, 3))
             whitened[k] = whiten(errors[k], past, entry)
             log_variance[k] = entry.l
+        rank_ready(LANES * (c + 1))
 
-        k = LANES * c + c % LANES
-        if k >= 2:
-            past = (error_at(k - 1), error_at(k - 2), error_at(k - 3))
-            tables.update(cycle, index[k], whitened[k].w, whitened[k].z, past, config)
-
-    # Correlators
-    correlation = target_correlation(config.target)
-    filtered = filtered_error([item.x for item in whitened], config.target)
-    q = [item.q for item in whitened]
-
-    # Ranking and correction, whole blocks only
-    corrected = list(decisions)
-    results = []
-    whole_blocks = cycles // BLOCK_CYCLES
-    for block in range(whole_blocks):
-        base = BLOCK_POSITIONS * block
-        syndrome = block_syndrome(decisions[base:base + BLOCK_POSITIONS])
-        if syndrome == 0:
-            results.append(BlockResult(sector.first, block, syndrome, "clean"))
-            continue
-
-        candidates = []
-        for offset in range(BLOCK_POSITIONS):
-            k = base + offset
-            if k < 2:
-                continue
-            for event in range(config.num_events):
-                offsets = EVENTS[event]
-                if offset + offsets[-1] >= BLOCK_POSITIONS:
-                    continue
-                score = event_score(offsets, k, decisions, filtered, q[k],
-                                    log_variance[k], correlation)
-                if score > 0:
-                    candidates.append(Candidate(score, k, event,
-                                                syndrome_change(event, offset),
-                                                k + offsets[-1]))
-
-        kept = keep_best(candidates)
-        chosen = choose_option(kept, syndrome)
-        if chosen is None:
-            results.append(BlockResult(sector.first, block, syndrome, "failed", (), kept))
-            continue
-
-        for candidate in chosen:
-            for offset in EVENTS[candidate.event]:
-                corrected[candidate.position + offset] ^= 1
-        results.append(BlockResult(sector.first, block, syndrome, "corrected", chosen, kept))
+    rank_ready(count)
+    update_ready(cycles - 1)
 
     if sector.partial:
         remainder = decisions[BLOCK_POSITIONS * whole_blocks:]
