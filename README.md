@@ -13,8 +13,25 @@ and corrected decisions leave on the north edge.
 ![Routed layout, coloured by unit](doc/images/routed.png)
 
 The picture shows the final database of run r12, coloured by unit
-(`make final` writes it with `flow/scripts/image.tcl`). The placed layout
-of the same run is in [doc/images/placed.png](doc/images/placed.png).
+(`make final` writes it with `flow/scripts/image.tcl`). The colours stand
+for the units below. The register files are the five plain blocks along
+the north edge, and the APB slave, the synchronizers and the top-level
+clock, port and hold buffers are left uncoloured.
+
+| Colour       | Unit                                              | Instance               |
+|--------------|---------------------------------------------------|------------------------|
+| green        | correlators                                       | `correlator_bank`      |
+| yellow       | whitening and normalization                       | `whiten`               |
+| cyan         | LMS adaptation                                    | `lms`, `lms_error`     |
+| magenta      | syndrome, ranker, delay buffer and correction     | `backend`              |
+| red          | core registers, counters and handshake            | `core_regs`            |
+| dark green   | reconvolution                                     | `reconv`               |
+| dark magenta | pattern index and lane table reads                | `pattern_fetch`        |
+| blue         | feed registers and sector framing                 | `feed`                 |
+
+The placed layout of the same run is in
+[doc/images/placed.png](doc/images/placed.png). It has the same colours,
+except that reconvolution is red and the core registers dark green.
 
 The macro is **signed off**. Run r12 built the layout from a clean
 checkout of commit `98dd816` to GDS with the committed flow, and
