@@ -533,20 +533,6 @@ The read data is registered directly. The macros have only a typical timing
 view, so they carry a 10% derate, and every figure that rests on them is an
 estimate.
 
-The register files lie in a row along the north edge, flush with the core
-top. The lane tables start at the west edge, and the delay buffer lies east
-of them, beside the correction logic and the ``corr_*`` pins. Every signal pin
-of a register file is an M4 square on one edge of its view, one on every
-other M4 track. Each register file is mirrored (MY), so that this edge faces
-east and horizontal M4 tracks run straight into the pins. It sits less than
-one M4 pitch (48 nm) below the core top, so that its pins lie on those
-tracks. A pin channel 5.4 um wide, free of cells and of the core power grid,
-follows the east edge of each register file. It gives the 152 pins of a lane
-table 150 vertical M3 tracks and 112 vertical M5 tracks to leave by. The
-other edges keep 1.08 um clear of cells. M5 straps cross the register files'
-own M4 supply strips, and M6 and M7 straps carry their current up to the M8
-straps.
-
 11. Test
 ========
 
@@ -566,3 +552,313 @@ entries are larger than first estimated. ``NUM_EVENTS`` is therefore 6, its
 lowest value, and the planned size is corrected to about 89,000 placed cells,
 which includes the adaptation from the delay buffer (section 7.2). The run
 records give the counts by unit.
+
+13. Physical design
+===================
+
+13.1 Outline
+------------
+
+The die is a rectangle 1.5 times as wide as it is tall, and the core starts
+at 54% utilization. The core area *A* is the area of the synthesized cells
+and of the five register files divided by 0.54. A margin *m* of four rows
+(1.080 um) surrounds the core, so the die height *H* satisfies
+(1.5 *H* − 2 *m*) (*H* − 2 *m*) = *A*, which gives
+
+   *H* = (5 *m* + √(*m*\ :sup:`2` + 6 *A*)) / 3
+
+The core height *H* − 2 *m* is then rounded to whole rows of 0.270 um. The
+die width is 1.5 times the die height, rounded to a multiple of 1.728 um.
+That grid holds a whole number of sites and of M1, M3, M5 and M7 tracks, so
+abutted copies share one placement and routing grid.
+
+At RTL freeze the outline is fixed at the figures that these rules give for
+the frozen netlist, and it joins the locked limits. Until then it follows
+each synthesis. The table gives the figures of run r12.
+
+======================  ==========================================  ==================
+Quantity                Rule                                        Run r12
+======================  ==========================================  ==================
+cell area               synthesized standard cells                  11,286.0 um2
+macro area              four 32x46 and one 64x64 register file      642.7 um2
+core area *A*           (cells + macros) / 0.54                     22,090.1 um2
+*H* from the formula                                                123.154 um
+core height             *H* − 2 *m*, rounded to whole rows          120.960 um
+die height              core height + 2 *m*                         123.120 um
+die width               1.5 x die height, on the 1.728 um grid      184.896 um
+core width              die width − 2 *m*                           182.736 um
+die area                                                            22,764.4 um2
+utilization             (cells + macros) / core area                54.0%
+======================  ==========================================  ==================
+
+13.2 Macros
+-----------
+
+The register files lie in a row along the north edge, flush with the core
+top, and their places follow the data flow. The lane tables are read every
+cycle by the pattern fetch, which starts from the decisions of the feed, so
+they start at the west edge, where the feed enters. The delay buffer lies
+east of them, and the ``corr_*`` pins lie just east of its pin channel, so
+that the buffer and the corrected outputs lie close together on the north
+edge. The row ends 55.4 um from the west edge. The LMS unit, which writes
+all four lane tables and reads the delay buffer word, can therefore lie
+under the row, between the two, and the centre and east of the die stay free
+for the whitening multipliers and the correlators.
+
+Every signal pin of a register file is a 24 nm M4 square on the west edge of
+its view, one on every other M4 track. Each register file is mirrored (MY),
+so that this edge faces east and horizontal M4 tracks run straight into the
+pins. It is placed on the site grid and then lowered by less than one M4
+pitch (48 nm) below the core top, so that its pins lie on M4 tracks. A pin
+channel 5.4 um wide, free of cells and of the core power grid, follows the
+east edge of each register file. It gives the 152 pins of a lane table 150
+vertical M3 tracks and 112 vertical M5 tracks to leave by. The west edge of
+each register file faces the core edge or the channel of the one before it.
+No rows lie under the register files or in their channels, and 1.08 um
+below each register file is kept free of cells.
+
+The lane tables are ``pattern_fetch/g_lane[n].table_memory/register_file``
+and the delay buffer is ``backend/delay_buffer/buffer``. The table gives their
+places in run r12. The x positions depend only on the channel width and the
+site grid, and the y positions on the core top.
+
+============  =================  ======  ===================  ===================
+Instance      Macro              Orient  x (um)               y (um)
+============  =================  ======  ===================  ===================
+lane 0        fakeregfile_32x46  MY      1.080 to 7.160       105.216 to 122.016
+lane 1        fakeregfile_32x46  MY      12.582 to 18.662     105.216 to 122.016
+lane 2        fakeregfile_32x46  MY      24.084 to 30.164     105.216 to 122.016
+lane 3        fakeregfile_32x46  MY      35.586 to 41.666     105.216 to 122.016
+delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     94.032 to 122.032
+============  =================  ======  ===================  ===================
+
+The standard cells are placed by timing-driven global placement, with no
+region for any unit. In run r12, whose LMS unit still adapted from the
+forward path, the whitening unit and the pattern fetch lay under the lane
+tables, the correlators filled the centre and the north-east, the LMS unit
+lay in the south-west, the ranker in the south-east, the correction logic
+south of the centre, and the APB slave at the south centre beside its pins.
+
+13.3 Pins
+---------
+
+Every signal pin is a rectangle of 0.084 by 0.024 um (the M4 and M5 minimum
+area) on a routing track, with its centre 0.042 um inside the die edge. The
+feed pins lie on horizontal M4, ten tracks (0.480 um) apart, with bit 0
+lowest and the group centred on the die height. ``feed_in`` and
+``feed_out`` have identical offsets and order, so ``feed_out[i]`` of one
+copy meets ``feed_in[i]`` of the next. All other pins lie on vertical M5,
+four tracks (0.192 um) apart:
+
+- the corrected outputs start on the first M5 track 1.0 um east of the
+  delay buffer's pin channel;
+- the clocks, resets, scan enable and APB pins form one group centred on
+  the die width, and the pins of the APB chain follow it two pitches after
+  its last pin;
+- the pins of core chain *c* lie below the middle of eighth *c* of the die
+  width, counted from 0 at the west. A pair that would fall within 2 um of
+  the central group is moved to 2 um outside it (none was in run r12).
+
+The table gives the pin order of run r12 from its pin-order view
+(``eepp_pins.csv``). Offsets are pin centres from the south-west corner of
+the die, and they move with the outline until it is frozen.
+
+=====  ==============================================  =====  =================
+Edge   Pins, in order of rising offset                 Layer  Offset (um)
+=====  ==============================================  =====  =================
+west   ``feed_in[0]`` to ``feed_in[40]``               M4     51.948 to 71.148
+east   ``feed_out[0]`` to ``feed_out[40]``             M4     51.948 to 71.148
+north  ``corr_valid``, ``corr_bits[0]`` to             M5     61.884 to 63.036
+       ``corr_bits[3]``, ``corr_sos``, ``corr_eos``
+south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.532, 11.724
+south  ``scan_in[1]``, ``scan_out[1]``                 M5     34.668, 34.860
+south  ``scan_in[2]``, ``scan_out[2]``                 M5     57.756, 57.948
+south  ``scan_in[3]``, ``scan_out[3]``                 M5     80.892, 81.084
+south  ``scan_en``, ``rst_n``, ``clk``, ``apb_clk``,   M5     84.204 to 100.524
+       ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
+       ``apb_pwrite``, ``apb_paddr[0]`` to
+       ``apb_paddr[11]``, ``apb_pwdata[0]`` to
+       ``apb_pwdata[31]``, ``apb_prdata[0]`` to
+       ``apb_prdata[31]``, ``apb_pready``,
+       ``apb_pslverr``
+south  ``scan_in[8]``, ``scan_out[8]``                 M5     100.908, 101.100
+south  ``scan_in[4]``, ``scan_out[4]``                 M5     103.980, 104.172
+south  ``scan_in[5]``, ``scan_out[5]``                 M5     127.116, 127.308
+south  ``scan_in[6]``, ``scan_out[6]``                 M5     150.204, 150.396
+south  ``scan_in[7]``, ``scan_out[7]``                 M5     173.340, 173.532
+=====  ==============================================  =====  =================
+
+Signals route on M2 to M7, and clock nets on M4 to M7 from the clock tree
+stage on. M1 carries only cell pins and rails, and M8 and M9 carry power
+only.
+
+13.4 Power grid and IR drop
+---------------------------
+
+The grid runs from the M1 and M2 rails to M9, and the M9 straps are the
+supply pins of the macro. M5 to M7 carry signals as well, so their straps
+are narrow. M8 and M9 carry power only and are dense, so that both supplies
+cross every register file on M8. Each layer above M2 has one VDD and one
+VSS strap, at the spacing given, in every pitch. The core grid is as
+follows.
+
+=====  ==========  ==========  ============  ==========  ===========
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ==========  ==========  ============  ==========  ===========
+M1     horizontal  0.018                     0.540       0
+M2     horizontal  0.018                     0.540       0
+M5     vertical    0.120       0.072         5.4         0.300
+M6     horizontal  0.288       0.096         5.4         0.513
+M7     vertical    0.544       0.160         10.8        2.000
+M8     horizontal  1.600       0.800         5.4         1.000
+M9     vertical    1.600       0.800         5.4         1.000
+=====  ==========  ==========  ============  ==========  ===========
+
+M1 and M2 follow the cell rows. The rails connect to M5 through stacked
+vias, so M3 and M4 carry no straps. The via arrays between M6 and M7 and
+between M8 and M9 are spread to cut pitches of 0.078 and 0.114 um, because
+the default arrays break the cut spacing rules.
+
+The supply pins of a register file are M4 strips that run east to west,
+0.768 um apart. A grid of its own covers each register file: its M5 straps
+cross every strip, and its M6 and M7 straps carry the current up to the
+core M8 straps. The core grid keeps 1.08 um from the west, south and north
+edges of each register file and 5.4 um from its east edge, which leaves the
+M5 and M6 tracks of the pin channel to the pins. The register file grid is
+as follows.
+
+=====  ==========  ==========  ============  ==========  ===========
+Layer  Direction   Width (um)  Spacing (um)  Pitch (um)  Offset (um)
+=====  ==========  ==========  ============  ==========  ===========
+M5     vertical    0.120       0.072         1.200       0.300
+M6     horizontal  0.288       0.096         2.700       0.600
+M7     vertical    0.544       0.160         2.700       0.300
+=====  ==========  ==========  ============  ==========  ===========
+
+Static IR drop must stay within 2% of the supply on each rail, with 2.0 mW
+for each lane table and 3.0 mW for the delay buffer. The drop of the macro,
+from its M9 straps to the cells, adds to the drop of the SoC grid from the
+bumps to those straps, so the 2% is shared between the two. The macro is
+held to 1.0% on each rail, and 1.0% is left to the SoC grid. Run r12 gave
+0.79% on VDD and 0.86% on VSS, with ideal supplies at the M9 pin shapes. The
+sign-off configuration checks the drop against the whole 2%, so the macro's
+share is read from its report.
+
+13.5 Clock structure
+--------------------
+
+Every gated register group is clocked through ``eepp_clock_gate``, an ICG
+cell with its test enable on ``scan_en`` (section 11). The RTL instantiates
+the LVT ICGx1, and the clock tree stage swaps every gate to the SLVT ICGx2,
+which has the same pins, because the gated branches are the deepest of the
+tree. Run r12 had 129 clock gates.
+
+The tree builder builds the trees of both clocks from SLVT buffers (BUFx4 to
+BUFx16f, with BUFx16f at the root), with sinks clustered by 20 within 30 um
+and the wire sized for M5. Each clock gate is a sink of the tree above it
+and the root of a tree of its own. The clock tree stage then makes four
+changes:
+
+1. The register files, whose own tree from the tree builder arrived well
+   before the registers, are each clocked by a buffer of their own, driven
+   from the same net as the nearest leaf buffer of their original clock.
+2. The free-running registers (feed, repeat and synchronizers), which the
+   tree builder delays to the latest gated branch, have that delay chain
+   cut back until they sit at the mean arrival at SS. In run r12 the 275
+   free-running registers were 5.3 ps after the mean, and no buffer was
+   removed.
+3. One BUFx8 at the ``clk`` pin drives the roots of the tree.
+4. A balance pass bypasses delay buffers above late register groups and
+   adds a buffer above early ones, within a window from 30 ps below to
+   12 ps above the median arrival at SS. The late end is held closer,
+   because it sets the insertion delay. In run r12 it made five bypasses
+   and added one buffer, and took the arrivals at SS from 253.9 to
+   307.0 ps to 256.4 to 302.2 ps with placement parasitics.
+
+The clock targets and the figures of run r12, on extracted parasitics, are
+given below in ps. The insertion delay is the latest late arrival, with
+derates, at any register of ``clk``. Skew and the port-register window are
+spreads of the arrivals midway between early and late, over all registers of
+``clk`` and over the registers that capture ``feed_in`` or launch
+``feed_out``.
+
+====================  =====  ======  ======  ======
+Figure                Limit  SS      TT      FF
+====================  =====  ======  ======  ======
+insertion delay       350    297.0   237.4   209.4
+skew                  80     41.5    37.7    37.7
+port-register window  40     23.2    22.3    22.6
+====================  =====  ======  ======  ======
+
+13.6 Timing budget
+------------------
+
+Register-to-register paths are held to the stage budget of section 9. At
+each port the external delay leaves the rest of the period inside the
+macro, as the table shows. The uncertainty is 27 ps, and setup is that of
+the capturing flip-flop.
+
+=================================  ========  =====================================
+Path                               External  Inside the macro at SS
+=================================  ========  =====================================
+``feed_in`` to port registers      578 ps    311 ps less uncertainty and setup
+port registers to ``feed_out``     578 ps    311 ps less uncertainty
+output registers to ``corr_*``     400 ps    489 ps less uncertainty
+APB inputs to registers            1.8 ns    2.2 ns less uncertainty and setup
+APB registers to outputs           1.8 ns    2.2 ns less uncertainty
+=================================  ========  =====================================
+
+Every external delay counts from the clock edge at the register of its clock
+whose arrival is nearest the mean of all registers of that clock, at each
+corner. The SDC takes that register as ``-reference_pin`` from
+``at_mean_arrival`` of the sign-off command's SDC library, and the clock
+tree stage reads the constraints again once the tree is built. Before the
+tree the clocks are ideal, and the delays count from the clock edge itself.
+
+The macro's insertion delay up to the mean therefore lies outside both
+shares. On the final database of run r12 at SS it is 254.6 ps for ``clk``
+and 115.4 ps for ``apb_clk``. The SoC clock tree must count it as the
+latency behind the clock pin, so that the SoC's registers and the macro's
+mean register see the same edge. Between two abutted copies whose clock
+pins see the same edge it cancels.
+
+Inside the macro, the arrival of a port register relative to the mean
+counts against its share. An input register clocked *d* ps before the mean,
+or an output register clocked *d* ps after it, has *d* ps less. On the same
+database at SS, the registers that capture ``feed_in`` lay from 14.3 ps
+before to 8.9 ps after the mean, those that launch ``feed_out`` from 14.3
+to 3.4 ps before it, and the ``corr_*`` output registers from 0.8 to 2.1 ps
+after it.
+
+13.7 Scan chains
+----------------
+
+The chains of section 11 are stitched after global placement, by clock
+branch and location. The scan flops of each domain are grouped by the net
+on their clock pin, which is the free clock or the output of one clock
+gate, so that a shift hop joins two branches only where one of them ends.
+The branches are taken by the centres of their flops in a snake of 20 um
+bands from the south, and the flops of each branch in a snake of 2.7 um
+(ten-row) bands. The order of the core domain is cut into eight equal
+parts, chains 0 to 7, and the APB domain forms chain 8. Each chain starts
+at the flop nearest its ``scan_in`` pin and ends at the flop nearest its
+``scan_out`` pin, because the ports' functional budget leaves about 300 ps
+for the wire, and a BUFx2 sits at every scan pin.
+
+The chain lengths of run r12, read from the scan shift simulation of its
+final netlist, are as follows.
+
+=======  ========  ======
+Chain    Clock     Flops
+=======  ========  ======
+0        clk       1,300
+1        clk       1,301
+2        clk       1,301
+3        clk       1,301
+4        clk       1,300
+5        clk       1,301
+6        clk       1,301
+7        clk       1,301
+8        apb_clk   79
+total              10,485
+=======  ========  ======
