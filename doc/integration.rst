@@ -19,9 +19,9 @@ and of M1, M3, M5 and M7 tracks, so abutted copies share one routing grid.
 The corrected outputs leave on the north edge, toward the ECC decoder. The
 clocks, resets, APB and scan pins are on the south edge.
 
-The outline of the current layout is given in the README with the run that
-produced it. It follows the synthesized area at 54% utilization, so it will
-change with the RTL until the outline is frozen.
+The specification (section 13) derives the outline and gives the pin order
+and offsets. The outline follows the synthesized area at 54% utilization,
+so it and the pin offsets change with the RTL until the outline is frozen.
 
 2. Clocks and resets
 ====================
@@ -32,7 +32,10 @@ two cycles of its own clock. The feed repeat register has no reset and runs
 on the free clock, so a reset of one copy never interrupts the feed of the
 next. The clock must reach the west and east port registers of both abutted
 copies at the same time, because the minimum input and output delays of the
-feed are 0 ps from the mean clock arrival.
+feed are 0 ps from the mean clock arrival. Every port budget counts from the
+mean arrival at the macro's registers, so the SoC clock tree must count the
+macro's insertion delay up to that mean as the latency behind the ``clk``
+and ``apb_clk`` pins (specification, section 13.6).
 
 3. Software sequence
 ====================
@@ -51,8 +54,9 @@ document.
 The supply pins are the M9 straps of VDD and VSS. M8 and M9 carry power
 only, and signals use M1 to M7. The static IR-drop budget is 2% of the
 supply on each rail, with 2.0 mW for each lane table and 3.0 mW for the delay
-buffer. The drop of this macro and the drop of the SoC grid above it add,
-so the SoC budget must leave room for both.
+buffer. The drop of this macro and the drop of the SoC grid above it add.
+The specification (section 13.4) holds the macro to half of the 2%, and the
+SoC grid from the bumps to the M9 straps must stay within the other half.
 
 5. Test
 =======
