@@ -52,7 +52,7 @@ document.
 ========
 
 The supply pins are the M9 straps of VDD and VSS. M8 and M9 carry power
-only, and signals use M1 to M7. The static IR-drop budget is 2% of the
+only, and signals use M2 to M7 (M1 carries the cells' own pins and rails). The static IR-drop budget is 2% of the
 supply on each rail, with 2.0 mW for each lane table and 3.0 mW for the delay
 buffer. The drop of this macro and the drop of the SoC grid above it add.
 The specification (section 13.4) holds the macro to half of the 2%, and the

@@ -108,11 +108,12 @@ clocks at 10 ns, with 4 ns of each period given to the tester at every port.
 While the synchronized core reset is asserted, the core clears the enable,
 the copy number, the target, the step sizes, the normalization target, the
 counters, the framing state and every valid token of the pipeline. Nothing
-leaves on ``corr_valid`` from a sector that was in flight, and no further
-table update from it is made. Updates that were written to the master before
-the reset are in the lane tables too, because the lane write follows every
-master write. The master table and the four lane tables therefore keep equal
-contents. Software must load every table
+leaves on ``corr_valid`` from a sector that was in flight. The master write
+of an update is held off while the synchronized reset is asserted, so no
+update from that sector is made after the reset is seen. The lane write that
+follows a master write has no reset and is always made, so updates written
+before the reset are in the lane tables too and the master table and the four
+lane tables keep equal contents. Software must load every table
 entry after power-up. ``feed_out`` is not affected.
 
 An APB access in flight when the core enters reset ends with PSLVERR, unless
@@ -419,40 +420,41 @@ the whole entry, the log-variance term included, to the lane tables.
 
 Every master write, from an update or from APB, is written to the same entry
 of all four lane tables one edge later. An update made from a position that
-arrives in cycle *c* (counted on ``feed_in``) is seen by the table fetch of
-every position that arrives in cycle *c* + ``LMS_LAG`` or later, with
+arrives in cycle *t* (counted on ``feed_in``) is seen by the table fetch of
+every position that arrives in cycle *t* + ``LMS_LAG`` or later, with
 ``LMS_LAG`` = 47, and by no fetch of a position that arrives earlier. This
 holds across sector boundaries, whatever the idle cycles between sectors.
 
 The LMS unit takes each word from the delay buffer in the cycle in which its
 corrected decisions leave on the north edge. The table below gives the edge
 of each step, counted as in section 9 from the edge that samples the update's
-position on ``feed_in``. The lane table read of a fetch at edge *c* + 50 is
-the first to return the word written at edge *c* + 49.
+position on ``feed_in``. The lane table read of a fetch at edge *t* + 50 is
+the first to return the word written at edge *t* + 49.
 
-========================================  ====  ==========================================
-Step                                      Edge  Note
-========================================  ====  ==========================================
-word and corrected decisions              38    beside the output register
-corrected errors of the word              39    the previous word's last two decisions
-corrected index and update errors         40    the next word's flips at *k* + 1, *k* + 2
-master read for the whitening terms       41    sees master writes up to edge 40
-whitening products, *ŵ*, *ẑ*              42–44
-tap products, step shift, clamp           45–47
-master write                              48    *c* + 40 + ``WHITEN_LAG``
+========================================  =======  ==========================================
+Step                                      Edge     Note
+========================================  =======  ==========================================
+word and corrected decisions              38       beside the output register
+corrected errors of the word              39       the previous word's last two decisions
+corrected index and update errors         40       the next word's flips at *k* + 1, *k* + 2
+master read for the whitening terms       41       sees master writes up to edge 40
+whitening products, *ŵ*, *ẑ*              42 - 44
+tap products, step shift, clamp           45 - 47  the clamp keeps 26 bits
+master write                              48       40 + ``WHITEN_LAG``
 lane table write                          49
-========================================  ====  ==========================================
+========================================  =======  ==========================================
 
 8. Configuration, enable and counters
 =====================================
 
 Configuration is the copy number, the target, the step sizes, the
 normalization target and the master table. A configuration write is accepted
-only when the enable bit is clear and the block is idle. The block is busy
+only when the enable bit is clear and the macro is idle. The macro is busy
 from the start of a selected sector until the last of its positions has left
 on the north edge and its last table update is written to the lane tables.
-STATUS.BUSY falls at edge *c* + 50, where *c* is the edge that samples the
-sector's last cycle, which is 12 cycles after that cycle's output. A
+STATUS.BUSY falls at edge *L* + 50, where *L* is the edge that samples the
+sector's last cycle on ``feed_in``, which is 12 cycles after that cycle's
+output. A
 configuration write while enabled or busy completes with PSLVERR and changes
 nothing. Clearing the enable while a sector is in flight therefore stops no
 sector, and configuration is accepted as soon as the sector has drained,
@@ -490,11 +492,10 @@ correlators, score          14               window reaches *F*\ [*k*\ +4]
 ranker, block choice        35               counted from the block's first cycle
 correction record           37               flips of the next block to leave
 output register             38               ``OUTPUT_DELAY``
-LMS master write            48               lane tables written at edge 49 (section 7.3)
+LMS master write            section 7.3      after the output, from the delayed word
 ==========================  ===============  ===========================================
 
-A block's first corrected bits leave 23 cycles after its last position is
-sampled. The delay buffer holds each cycle's samples, decisions, pattern
+The delay buffer holds each cycle's samples, decisions, pattern
 indices and framing flags from their write at edge 3 to their read at edge 36,
 33 entries of its 64. The register-to-register
 budget at SS is about 630 ps of cells and wire: 889 ps less 27 ps
@@ -549,9 +550,9 @@ nearest the planned size. The first estimate was 50,000 placed cells. Trial
 synthesis gave 98,932 cells at 8 event types and 85,494 at 6 (run r01),
 because the correlator bank and the LMS unit's selections of 106-bit master
 entries are larger than first estimated. ``NUM_EVENTS`` is therefore 6, its
-lowest value, and the planned size is corrected to about 89,000 placed cells,
-which includes the adaptation from the delay buffer (section 7.2). The run
-records give the counts by unit.
+lowest value, and the planned size is corrected to an estimate of about
+89,000 placed cells, which includes the adaptation from the delay buffer
+(section 7.2). The run records give the measured counts by unit.
 
 13. Physical design
 ===================

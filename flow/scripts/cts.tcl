@@ -63,7 +63,7 @@ puts "Clock gates swapped to [$gate_master getName]: $gates"
 # ----------------------------------------------------------------------------
 
 # Strong SLVT buffers keep the insertion delay under 350 ps across
-# 188 um. The clock gates are sinks of the trees above them and roots of
+# the 185 um die. The clock gates are sinks of the trees above them and roots of
 # their own, and their branches are balanced against the free ones.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 

@@ -194,9 +194,9 @@ set south_start  [expr {$m5_origin + $m5_pitch * round(($die_width / 2 - $south_
 set south_end    [expr {$south_start + $south_span}]
 place_edge_pins $south_group south M5 $south_start $south_tracks
 
-# Each core scan chain covers one eighth of the die from west to east, and
-# its pins sit below the middle of its strip. A pair that falls on the
-# central group moves just outside it. The APB chain pins follow the group.
+# The core scan chain pins are spread along the south edge, each pair below
+# the middle of one eighth of the die. A pair that falls on the central group
+# moves just outside it. The APB chain pins follow the group.
 for {set chain 0} {$chain < 8} {incr chain} {
   set x [expr {($chain + 0.5) * $die_width / 8}]
   if {$x > $south_start - 2 && $x < $die_width / 2} {

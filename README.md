@@ -161,7 +161,7 @@ checks, which `signoff` does not make:
 
 | Target                  | Check                                                             |
 |-------------------------|-------------------------------------------------------------------|
-| `make check-floorplan`  | outline, utilization, pins, macros, chains and layers (26 checks) |
+| `make check-floorplan`  | outline, utilization, pins, macros, chains and layers (32 checks) |
 | `make check-final`      | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics |
 | `make scan-sim`         | shift through all nine chains of the final netlist                |
 | `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
