@@ -2,26 +2,13 @@
 # eepp_views.sdc : functional constraints for the timing views
 # ============================================================================
 
-# write_timing_model counts a clock port's driving cell into every arc of
-# the view, and the SoC's own tree drives that pin. The functional SDC is
-# therefore read with set_driving_cell kept off the clock ports.
+# write_timing_model counts a port's driving cell into the arcs of the
+# view: on a clock port into every arc, on an input into its setup and hold
+# checks, which then hide hold at the abutted feed by the driver's delay.
+# The SoC times its own drivers, so the functional SDC is read here with
+# set_driving_cell turned off.
 rename set_driving_cell set_driving_cell_on_ports
-
-proc set_driving_cell {args} {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set kept {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend kept $port
-    }
-  }
-  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $kept
-}
+proc set_driving_cell {args} {}
 
 source [file join [file dirname [info script]] eepp_func.sdc]
 
