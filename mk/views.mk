@@ -33,7 +33,8 @@ $(VIEWS_DIR)/database.hash: FORCE
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv &: \
-    flow/scripts/views_layout.tcl flow/scripts/load.tcl $(VIEWS_DIR)/database.hash
+    flow/scripts/views_layout.tcl flow/scripts/views_header.tcl flow/scripts/load.tcl \
+    $(VIEWS_DIR)/database.hash
 	rm -f $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv
 	$(views_session) $< > $(VIEWS_DIR)/logs/layout.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
@@ -44,7 +45,7 @@ $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/ee
 
 # Each session writes the model and its early view (views_early.tcl).
 $(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.tcl \
-    flow/scripts/views_early.tcl flow/constraints/eepp_views.sdc \
+    flow/scripts/views_early.tcl flow/scripts/views_header.tcl flow/constraints/eepp_views.sdc \
     flow/constraints/eepp_func.sdc flow/constraints/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
 	rm -f $(VIEWS_DIR)/eepp_$*.lib $(VIEWS_DIR)/eepp_$*_early.lib
@@ -56,7 +57,8 @@ $(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/eepp_func.sdc $(VIEWS_DIR)/eepp_shift.sdc: $(VIEWS_DIR)/eepp_%.sdc: \
-    flow/scripts/views_sdc.tcl flow/constraints/eepp_%.sdc flow/constraints/eepp_common.sdc \
+    flow/scripts/views_sdc.tcl flow/scripts/views_header.tcl flow/constraints/eepp_%.sdc \
+    flow/constraints/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
 	rm -f $@
 	VIEWS_MODE=$* $(views_session) $< > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \

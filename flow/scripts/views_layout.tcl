@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
+source flow/scripts/views_header.tcl
 
 set views $::env(VIEWS_DIR)
 read_db $::env(VIEWS_ODB)
@@ -12,6 +13,7 @@ read_db $::env(VIEWS_ODB)
 # ----------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $views/eepp.lef
+views_header $views/eepp.lef "abstract of the macro" flow/scripts/views_layout.tcl
 
 # Taps and fillers have no timing view. They are left out of the netlist,
 # so that a timer reads it without black boxes.
@@ -57,13 +59,13 @@ if {[llength $pins] == 0} {
   error "no pins in $::env(VIEWS_ODB)"
 }
 set file [open $views/eepp_pins.csv w]
-puts $file "# eepp_pins.csv : pin order of the macro, written by flow/scripts/views_layout.tcl"
 puts $file "edge,offset_um,pin,direction,layer,x_um,y_um"
 foreach pin [lsort -index 0 [lsort -real -index 1 $pins]] {
   lassign $pin edge offset name direction layer x y
   puts $file [format "%s,%.3f,%s,%s,%s,%.3f,%.3f" $edge $offset $name [string tolower $direction] $layer $x $y]
 }
 close $file
+views_header $views/eepp_pins.csv "pin order of the macro" flow/scripts/views_layout.tcl
 
 # ----------------------------------------------------------------------------
 # Parasitics

@@ -52,3 +52,16 @@ source [file join [file dirname [info script]] views_early.tcl]
 
 views_early::write $views/eepp_$corner.lib $views/eepp_${corner}_early.lib \
   eepp_${corner}_early [views_early::arrival_shifts]
+
+# ----------------------------------------------------------------------------
+# Headers
+# ----------------------------------------------------------------------------
+
+# The banners go on last, because the early view is written from the
+# model's text.
+source [file join [file dirname [info script]] views_header.tcl]
+
+views_header $views/eepp_$corner.lib "timing model of the macro at $process" \
+  flow/scripts/views_model.tcl
+views_header $views/eepp_${corner}_early.lib "early view of the $process timing model" \
+  "flow/scripts/views_model.tcl, views_early.tcl"

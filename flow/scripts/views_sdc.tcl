@@ -33,3 +33,6 @@ write_sdc -no_timestamp $views/eepp_$mode.sdc
 if {![file exists $views/eepp_$mode.sdc] || [file size $views/eepp_$mode.sdc] == 0} {
   error "no constraints were written for the $mode mode"
 }
+
+source [file join [file dirname [info script]] views_header.tcl]
+views_header $views/eepp_$mode.sdc "constraints of the $mode mode" flow/scripts/views_sdc.tcl
