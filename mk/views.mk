@@ -2,7 +2,7 @@
 # views.mk : hand-off views and boundary timing of an abutted pair
 # ============================================================================
 
-.PHONY: views pair-timing pair-timing-fault
+.PHONY: views views-commit pair-timing pair-timing-fault
 
 # The database is read only, so it is not a prerequisite and make never
 # rebuilds the layout for the views. The views follow a hash of its content
@@ -64,37 +64,55 @@ $(VIEWS_DIR)/eepp_func.sdc $(VIEWS_DIR)/eepp_shift.sdc: $(VIEWS_DIR)/eepp_%.sdc:
 	VIEWS_MODE=$* $(views_session) $< > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \
 	  || { tail -n 20 $(VIEWS_DIR)/logs/sdc_$*.log; exit 1; }
 
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The abstract, the models, the pin order and the constraints are kept
+# under views/. make signoff compares them with a fresh build ([[rebuilt]]
+# in signoff/eepp.toml), so they are copied in again after every layout
+# change. GDS, netlist and parasitics are only built.
+committed_views := eepp.lef eepp_pins.csv \
+                   $(foreach mode,$(views_modes),eepp_$(mode).sdc) \
+                   $(foreach corner,$(views_corners),eepp_$(corner).lib eepp_$(corner)_early.lib)
+
+views-commit: $(addprefix $(VIEWS_DIR)/,$(committed_views))
+	mkdir -p views
+	cp $^ views/
+
 # ============================================================================
 # Pair of abutted copies
 # ============================================================================
 
+# The pair is timed with the committed models, against the netlist and
+# parasitics of the current build.
 pair_env := FLOW_HOME=$(FLOW_HOME) STA=$(STA)
+pair_run  = $(pair_env) $(PYTHON) scripts/pair_timing.py --layout $(VIEWS_DIR) --threads $(VIEWS_THREADS)
 
-pair-timing: views
-	$(pair_env) $(PYTHON) scripts/pair_timing.py --views $(VIEWS_DIR) --build $(PAIR_DIR)
+pair-timing: $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
+	$(pair_run) --models views --build $(PAIR_DIR)
 
-# The comparison must fail on views whose typical model has the arc from
-# clk to feed_out[0] 40 ps late (setup), and on views whose typical early
-# view has it 40 ps late (hold). The netlist and parasitics are linked.
-pair_fault_views = for view in eepp.v eepp.spef eepp_tt.lib eepp_tt_early.lib; do \
-	  ln -sf $(abspath $(VIEWS_DIR))/$$view $(PAIR_DIR)/fault/$(1)/views/$$view; \
-	done
+# The comparison must fail on a typical model whose arc from clk to
+# feed_out[0] is 40 ps late (setup), and on a typical early view with that
+# arc 40 ps late (hold), on that bit, with both ways timed. Each fault
+# folder links the committed model and early view, and one of them is
+# replaced by its damaged copy.
+pair_fault_models = mkdir -p $(PAIR_DIR)/fault/$(1)/models && \
+	for view in eepp_tt.lib eepp_tt_early.lib; do \
+	  ln -sf $(abspath views)/$$view $(PAIR_DIR)/fault/$(1)/models/$$view; \
+	done && \
+	rm $(PAIR_DIR)/fault/$(1)/models/$(2) && \
+	SOURCE_LIB=views/$(2) DAMAGED_LIB=$(PAIR_DIR)/fault/$(1)/models/$(2) tclsh tests/faults/late_feed_arc.tcl
 
-pair-timing-fault: views
-	rm -rf $(PAIR_DIR)/fault && mkdir -p $(PAIR_DIR)/fault/late/views $(PAIR_DIR)/fault/early/views
-	$(call pair_fault_views,late)
-	rm $(PAIR_DIR)/fault/late/views/eepp_tt.lib
-	SOURCE_LIB=$(VIEWS_DIR)/eepp_tt.lib DAMAGED_LIB=$(PAIR_DIR)/fault/late/views/eepp_tt.lib \
-	  tclsh tests/faults/late_feed_arc.tcl
-	! $(pair_env) $(PYTHON) scripts/pair_timing.py --views $(PAIR_DIR)/fault/late/views \
-	  --build $(PAIR_DIR)/fault/late --corners tt > $(PAIR_DIR)/fault/late/pair.log 2>&1
+pair-timing-fault: $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
+	rm -rf $(PAIR_DIR)/fault
+	$(call pair_fault_models,late,eepp_tt.lib)
+	! $(pair_run) --models $(PAIR_DIR)/fault/late/models --build $(PAIR_DIR)/fault/late \
+	  --corners tt > $(PAIR_DIR)/fault/late/pair.log 2>&1
 	grep "FAIL" $(PAIR_DIR)/fault/late/pair.log
-	grep -q "FAIL  tt  setup_match" $(PAIR_DIR)/fault/late/pair.log
-	$(call pair_fault_views,early)
-	rm $(PAIR_DIR)/fault/early/views/eepp_tt_early.lib
-	SOURCE_LIB=$(VIEWS_DIR)/eepp_tt_early.lib DAMAGED_LIB=$(PAIR_DIR)/fault/early/views/eepp_tt_early.lib \
-	  tclsh tests/faults/late_feed_arc.tcl
-	! $(pair_env) $(PYTHON) scripts/pair_timing.py --views $(PAIR_DIR)/fault/early/views \
-	  --build $(PAIR_DIR)/fault/early --corners tt > $(PAIR_DIR)/fault/early/pair.log 2>&1
+	grep -q "FAIL  tt  setup_match .* at feed\[0\]" $(PAIR_DIR)/fault/late/pair.log
+	$(call pair_fault_models,early,eepp_tt_early.lib)
+	! $(pair_run) --models $(PAIR_DIR)/fault/early/models --build $(PAIR_DIR)/fault/early \
+	  --corners tt > $(PAIR_DIR)/fault/early/pair.log 2>&1
 	grep "FAIL" $(PAIR_DIR)/fault/early/pair.log
-	grep -q "FAIL  tt  hold_match" $(PAIR_DIR)/fault/early/pair.log
+	grep -q "FAIL  tt  hold_match .* at feed\[0\]" $(PAIR_DIR)/fault/early/pair.log

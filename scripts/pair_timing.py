@@ -97,10 +97,10 @@ def write_pair(netlist, path):
 # Timing sessions
 # ============================================================================
 
-def run_session(corner, way, views, pair, build):
+def run_session(corner, way, folder, pair, build, threads):
     log_path = os.path.join(build, f"{corner}_{way}.log")
-    env = dict(os.environ, PAIR_VIEWS=views, PAIR_CORNER=corner, PAIR_WAY=way, PAIR_NETLIST=pair)
-    command = [os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-threads", "4", "-exit",
+    env = dict(os.environ, PAIR_VIEWS=folder, PAIR_CORNER=corner, PAIR_WAY=way, PAIR_NETLIST=pair)
+    command = [os.environ.get("STA", "sta"), "-no_init", "-no_splash", "-threads", str(threads), "-exit",
                "scripts/pair_timing.tcl"]
     start = time.time()
     with open(log_path, "w") as log:
@@ -158,14 +158,17 @@ def parse_session(log_path, way):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--views", default="build/views")
+    parser.add_argument("--models", default="views")
+    parser.add_argument("--layout", default="build/views")
     parser.add_argument("--build", default="build/pair")
     parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--threads", type=int, default=4)
     options = parser.parse_args()
 
     os.makedirs(os.path.join(ROOT, options.build), exist_ok=True)
     build = os.path.join(ROOT, options.build)
-    views = os.path.join(ROOT, options.views)
+    models = os.path.join(ROOT, options.models)
+    layout = os.path.join(ROOT, options.layout)
     results = []
 
     def judge(corner, item, passed, text):
@@ -175,7 +178,7 @@ def main():
     pair = os.path.join(build, "eepp_pair.v")
     bits = None
     try:
-        bits = write_pair(os.path.join(views, "eepp.v"), pair)
+        bits = write_pair(os.path.join(layout, "eepp.v"), pair)
     except (CheckError, OSError) as error:
         judge("--", "netlist", False, str(error))
 
@@ -188,14 +191,15 @@ def main():
 
         found = {}
         for way in WAYS:
-            needed = [os.path.join(views, name) for name in
+            folder = models if way == "model" else layout
+            needed = [os.path.join(folder, name) for name in
                       ([f"eepp_{corner}.lib", f"eepp_{corner}_early.lib"] if way == "model"
                        else ["eepp.v", "eepp.spef"])]
             missing = [path for path in needed if not os.path.isfile(path) or os.path.getsize(path) == 0]
             try:
                 if missing:
                     raise CheckError(f"missing view {', '.join(missing)}")
-                session_bits, found[way] = run_session(corner, way, views, pair, build)
+                session_bits, found[way] = run_session(corner, way, folder, pair, build, options.threads)
                 if session_bits != bits:
                     raise CheckError(f"{session_bits} boundary pins in the session, {bits} in the netlist")
             except (CheckError, OSError, ValueError) as error:

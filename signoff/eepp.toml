@@ -71,6 +71,24 @@ name      = "scan_en"
 modes     = ["func"]
 driver    = "BUFx2_ASAP7_75t_R"
 
+# Hand-off views committed under views/ (make views-commit), compared with
+# the ones that make views has just built from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built     = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
 # Faults that the project's own checks must catch
 [[fault]]
 patch   = "tests/faults/model_truncates.patch"
