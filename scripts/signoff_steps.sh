@@ -32,12 +32,15 @@ signoff_run() {
   [[ $verdict == "SIGNOFF PASS"* ]]
 }
 
-step gds             make --no-print-directory gds
-step signoff         signoff_run
-step check-floorplan make --no-print-directory check-floorplan
-step check-final     make --no-print-directory check-final
-step scan-sim        make --no-print-directory scan-sim
-step reset-xcheck    make --no-print-directory reset-xcheck
+step gds               make --no-print-directory gds
+step views             make --no-print-directory views
+step signoff           signoff_run
+step check-floorplan   make --no-print-directory check-floorplan
+step check-final       make --no-print-directory check-final
+step scan-sim          make --no-print-directory scan-sim
+step reset-xcheck      make --no-print-directory reset-xcheck
+step pair-timing       make --no-print-directory pair-timing
+step pair-timing-fault make --no-print-directory pair-timing-fault
 
 if (( failed )); then
   echo "failed steps: ${failures[*]}"
