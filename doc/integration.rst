@@ -67,45 +67,56 @@ have only an inverted output, so each chain inverts its data at every flop.
 =================
 
 The views are built from the final database by ``make gds views`` into
-``build/eepp`` and ``build/views``. The table below lists them.
+``build/eepp`` and ``build/views``. The abstract, the pin order, the timing
+models with their early views and the SDC views are also kept in the
+repository under ``views/``, each with a banner that names the make target
+and the script that wrote it. The GDS, the netlist and the SPEF are only
+built. ``make signoff`` builds the views again from its own final
+database, and the sign-off command compares every committed view with the
+new one (``[[rebuilt]]`` in ``signoff/eepp.toml``), so a committed view that
+no longer matches the layout fails the run. ``make views-commit`` copies a
+new build into ``views/``. The table below lists the views.
 
-=========================  ======================================================
-View                       Content
-=========================  ======================================================
-``6_final.gds``            layout, with the register files left as empty cells
-``eepp.lef``               abstract, every routing layer obstructed, M9 supply
-                           straps
-``eepp_pins.csv``          pin order: edge, offset from the south-west corner,
-                           layer and centre of every signal pin
-``eepp_ss.lib``            timing model at SS, one session for this corner alone
-``eepp_tt.lib``            timing model at TT
-``eepp_ff.lib``            timing model at FF
-``eepp_ss_early.lib``      early view of the SS model (below)
-``eepp_tt_early.lib``      early view of the TT model
-``eepp_ff_early.lib``      early view of the FF model
-``eepp_func.sdc``          functional constraints as the block was closed,
-                           each port budget a number against a register's
-                           clock pin (``-reference_pin``), measured at SS
-``eepp_shift.sdc``         scan shift constraints, likewise
-``eepp.v``                 netlist without taps and fillers
-``eepp.spef``              parasitics extracted from the routed layout
-=========================  ======================================================
+=========================  ========  ==================================================
+View                       In views  Content
+=========================  ========  ==================================================
+``6_final.gds``            no        layout, with the register files left as empty cells
+``eepp.lef``               yes       abstract, every routing layer obstructed, M9 supply
+                                     straps
+``eepp_pins.csv``          yes       pin order: edge, offset from the south-west corner,
+                                     layer and centre of every signal pin
+``eepp_ss.lib``            yes       timing model at SS, one session for this corner alone
+``eepp_tt.lib``            yes       timing model at TT
+``eepp_ff.lib``            yes       timing model at FF
+``eepp_ss_early.lib``      yes       early view of the SS model (below)
+``eepp_tt_early.lib``      yes       early view of the TT model
+``eepp_ff_early.lib``      yes       early view of the FF model
+``eepp_func.sdc``          yes       functional constraints as the block was closed,
+                                     each port budget a number against a register's
+                                     clock pin (``-reference_pin``), measured at SS
+``eepp_shift.sdc``         yes       scan shift constraints, likewise
+``eepp.v``                 no        netlist without taps and fillers
+``eepp.spef``              no        parasitics extracted from the routed layout
+=========================  ========  ==================================================
 
-The timing models carry no OCV. ``write_timing_model`` gives each clocked
-output one clock-to-output arc per transition, taken from the late
-arrival, so a model alone reads hold at the abutted feed from the
-neighbour's late arrival: 19.0 ps optimistic at SS on the final database
-of run r12. Each model therefore has an early view, the same Liberty with
-each clock-to-output delay table moved by the early arrival less the late
-one (``flow/scripts/views_early.tcl``). A timer reads the model for late
-and the early view for early delays::
+The timing models carry no OCV. They are written with no driving cell on
+any port, because ``write_timing_model`` adds a port's driver to the arcs
+that start there, and the SoC times its own drivers. ``write_timing_model``
+gives each clocked output one clock-to-output arc per transition, taken
+from the late arrival, so a model alone reads hold at the abutted feed from
+the neighbour's late arrival. At SS that lies 7.1 to 23.9 ps after the
+early arrival on the final database of run r12. Each model therefore has an
+early view, the same Liberty with each clock-to-output delay table moved by
+the early arrival less the late one (``flow/scripts/views_early.tcl``). A
+timer reads the model for late and the early view for early delays::
 
    read_liberty -max eepp_ss.lib
    read_liberty -min eepp_ss_early.lib
 
-With both, two abutted copies agree with flat timing of the routed
-netlists within 5.3 ps for setup and 4.5 ps for hold at SS, TT and FF
-(``make pair-timing``, run r12).
+``make pair-timing`` times two abutted copies with the committed models
+and early views, and compares them with flat timing of two copies of the
+built netlist with its parasitics. On the final database of run r12 they
+agree within 2.3 ps for setup and 1.7 ps for hold at SS, TT and FF.
 
 The SDC views are the block's own constraints, read on the final database
 with its parasitics and written by ``write_sdc``; their port budgets follow
