@@ -14,7 +14,8 @@ The plan was reviewed against the requirements before design work, which
 gave findings 1 to 13. A second reading of the plan and the requirements
 added cases 14 to 18, and the specification work added cases 19 and 20. Every finding below has been fixed in the specification. The last
 column names the testbench run (``+test=NAME``) or the flow run that must
-show the fix.
+show the fix, with the model case of a run in parentheses. A review of the
+adaptation from the delay buffer added cases 21 to 23.
 
 2. Findings
 ===========
@@ -67,4 +68,16 @@ ID    Severity  Failing case                                          Fix       
                 and pattern indices that no later stage reads.        a cycle only.
 20    moderate  ORing the master table's gates with reset would load  The master's gates open only on a write to their      lms, reset_core
                 the write path into every entry during a reset.       entry.
+21    serious   A detector 1 flipped to 0 at position 21 changes the  The entry is the stored index with the block's flips  lms (adapt_corrected,
+                entry of the update there from 4 to 0, but the        of positions k-2 to k+2 applied, and those of the     adapt_repeat)
+                update trains entry 4 with the corrected error, so    next block for positions 62 and 63, so the LMS unit
+                the patterns that the detector gets wrong learn the   runs one word behind corr_bits.
+                wrong noise.
+22    moderate  Adapting after the correction puts the master write   LMS_LAG is 47, the master write is at edge c + 48     lms (adapt_lag), config,
+                near edge c + 46, so an update reaches the fetch      and STATUS.BUSY falls at edge c + 50, all fixed in    reset_core (adapt_reset)
+                about 47 cycles later, not 10, and the block stays    the specification.
+                busy after the last output.
+23    moderate  Table writes are taken only when disabled and idle,   Configuration needs the enable clear and the block    config
+                so a write can never take an update slot and the      idle, and the dropped-update rule is removed.
+                dropped-update branch is dead.
 ====  ========  ====================================================  ====================================================  ==========================
