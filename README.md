@@ -74,15 +74,35 @@ cells, and it is missed.
 
 Known weaknesses, as the runs found them:
 
-- One control mutant survives (mutant 98: the core reset stuck at 0 in the
-  lane table's capture gate enable, `rtl/eepp_lane_table.sv`); the
-  control figure is 95% against 70%. No test kills it yet, and none may
-  be able to: the gated register `entry` has no reset, so the reset term
-  only loads it with the register file's read data during reset, and the
-  pattern fetch sets `entry_valid` (reset to 0) only in the cycle that
-  captures. This was read in the lane table, the pattern fetch and the
-  top-level wiring to the whitening unit, not through the whitening unit's
-  own use of `entry`, so the mutant is not shown to be equivalent.
+- Control mutant 98 survives: the core reset stuck at 0 in the capture
+  gate enable `capture | reset` of the lane table
+  (`rtl/eepp_lane_table.sv`). It changes no output, so no test can kill
+  it. The gated register `entry` has no reset. The mutant changes it only
+  when a sector is in flight as a core reset begins: the register-file
+  read made at the edge that ends the reset's first cycle is then followed
+  by no capture, and the design loads the new word during the reset while
+  the mutant keeps the old one until the next capture. The only reader
+  of `entry` is the whitening unit, whose stage-5 registers (tap products,
+  scale and log-variance term) load it when `entry_valid` or the reset is
+  high. `entry_valid` is `capture` one edge later, so every load under
+  `entry_valid` takes the word captured at that same edge, which is the
+  same in both. The loads under reset differ, and through the reset terms
+  of the later gates so do the data registers of whitening stages 6 to 8
+  and correlator stages 9 to 14. The reset clears every valid token,
+  however, and each of those registers is loaded from the stage before it
+  in the cycle in which its own token rises, so no value loaded under
+  reset is ever carried by a token. The look-ahead windows of the
+  correlator bank (`x_window`, `decision_window`, `filtered_next`) read
+  the next cycle's data without its token, but only while the current
+  cycle holds a token and is not the last of its sector. The next cycle
+  then holds a token too, because valid runs unbroken from sos to eos and
+  a reset clears all tokens at once. Scores, ranking, corrections and
+  `corr_*` are therefore the same, and the LMS unit no longer reads
+  `entry`: it takes its error and entry from the delay buffer. This was
+  read in `eepp_lane_table`, `eepp_pattern_fetch`, `eepp_whiten`,
+  `eepp_correlator_bank` and `eepp_correlator`, and not proved by a tool.
+  With the bench of commit `9f45712` the control figure is 95% against
+  70%, and every other drawn mutant is caught.
 - The register files have a typical Liberty view only, so every path that
   touches them is an estimate at SS and FF, derated by 10% instead of 5%.
 - Static IR drop is computed with ideal supplies at the M9 pin shapes.
