@@ -12,10 +12,14 @@ EEPP post-processor: design review
 
 The plan was reviewed against the requirements before design work, which
 gave findings 1 to 13. A second reading of the plan and the requirements
-added cases 14 to 18, and the specification work added cases 19 and 20. Every finding below has been fixed in the specification. The last
-column names the testbench run (``+test=NAME``) or the flow run that must
-show the fix, with the model case of a run in parentheses. A review of the
-adaptation from the delay buffer added cases 21 to 23.
+added cases 14 to 18, and the specification work added cases 19 and 20.
+The change to adaptation from the delay buffer added cases 21 to 23 and
+reversed the outcome of case 19. A reviewer who had only the requirements
+and the changed specification then worked cases through the change, which
+gave cases 24 to 29. Every finding below has been fixed in the
+specification. The last column names the testbench run (``+test=NAME``) or
+the flow run that must show the fix, with the model case of a run in
+parentheses.
 
 2. Findings
 ===========
@@ -41,7 +45,7 @@ ID    Severity  Failing case                                          Fix       
 6     serious   A reset of one copy cuts the next copy's feed.        The repeat register has no reset and a free clock.    every run checks feed_out
 7     serious   Registers behind a closed gate miss the synchronous   Every gate enable is ORed with the synchronized       reset_core, four-state
                 reset and emit a stale half block.                    reset (the master table, which is not reset, aside).  reset simulation
-8     serious   A core reset during an APB read completes it with     Hold registers without reset, reset indications       eset_access
+8     serious   A core reset during an APB read completes it with     Hold registers without reset, reset indications       reset_access
                 cleared data, or performs a write twice.              crossed both ways, PSLVERR while the core is in
                                                                       reset, request ignored until seen low.
 9     serious   After a core reset the copy number selects another    Enable resets to 0. Copy number and enable act only   reset_core, enable
@@ -64,8 +68,8 @@ ID    Severity  Failing case                                          Fix       
                 the wrong syndrome or corrected twice.                whole block.
 18    moderate  Zero padding before sos creates false errors at       Positions 0 and 1 have error 0, are never flipped     events
                 positions 0 and 1 and trains the tables on them.      and make no LMS update.
-19    moderate  The delay buffer word of the plan carries samples     The word carries the decisions and framing flags of   workload
-                and pattern indices that no later stage reads.        a cycle only.
+19    moderate  The delay buffer word of the plan carries samples     Reversed by case 21: adaptation now reads the         lms (adapt_corrected)
+                and pattern indices that no later stage reads.        samples and indices, so the word carries them.
 20    moderate  ORing the master table's gates with reset would load  The master's gates open only on a write to their      lms, reset_core
                 the write path into every entry during a reset.       entry.
 21    serious   A detector 1 flipped to 0 at position 21 changes the  The entry is the stored index with the block's flips  lms (adapt_corrected,
@@ -80,4 +84,20 @@ ID    Severity  Failing case                                          Fix       
 23    moderate  Table writes are taken only when disabled and idle,   Configuration needs the enable clear and the block    config
                 so a write can never take an update slot and the      idle, and the dropped-update rule is removed.
                 dropped-update branch is dead.
+24    minor     A core reset in mid-traffic: the rule that keeps the  The master write is held off while the synchronized  reset_core (adapt_reset)
+                master and lane tables equal, and which update is     reset is asserted, and the lane write that follows
+                the last, were not stated.                            a master write is always made (section 3.1).
+25    minor     The symbol c named the sector cycle, the feed cycle   Sections 7.3 and 8 use t and L for the feed cycle     none (text)
+                and an edge, so a lane could be read from the wrong   and the edge of the sector's last cycle.
+                count.
+26    minor     The block latency and the LMS edges were given more   Each figure is given once, the LMS edges in the       none (text)
+                than once.                                            table of section 7.3.
+27    minor     "The block is idle" could be read as the 64-position  Section 8 says the macro is idle or busy.            none (text)
+                parity block, which would admit a write between two
+                blocks of a sector.
+28    minor     The size of 89,000 placed cells named no run and was  Section 12 calls it an estimate and cites run r01.   first placed run
+                not marked as an estimate.
+29    moderate  A one-cycle sector makes no update, so "busy until    Section 8 gives edge L + 40 for a sector that makes   config
+                its last update is written" and "falls at L + 50"     no update.
+                disagree for it (STATUS.BUSY reads 0 from L + 40).
 ====  ========  ====================================================  ====================================================  ==========================
