@@ -18,7 +18,9 @@ include $(sort $(wildcard mk/*.mk))
 
 # A stage runs again only when the content of its inputs changes. Each
 # stage keeps a hash of its inputs, and the file is rewritten only when the
-# hash differs, so its date moves only then.
+# hash differs, so its date moves only then. The stage's own script is in
+# the hash and only an order-only prerequisite, so that a fresh checkout,
+# which dates every script anew, does not run the stage again.
 define hash_inputs
 	@mkdir -p $(@D)
 	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
@@ -61,26 +63,26 @@ stage_common := flow/scripts/load.tcl flow/constraints/eepp_func.sdc \
 
 openroad_stage = mkdir -p $(out)/logs && \
                  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-                   -log $(out)/logs/$(basename $(notdir $@)).log $<
+                   -log $(out)/logs/$(basename $(notdir $@)).log $(firstword $| $<)
 
 floorplan: $(out)/3_taps.odb
 
 $(out)/floorplan.hash: $(out)/1_synth.v flow/scripts/floorplan.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/2_floorplan.odb: flow/scripts/floorplan.tcl $(out)/floorplan.hash
+$(out)/2_floorplan.odb: $(out)/floorplan.hash | flow/scripts/floorplan.tcl
 	$(openroad_stage)
 
 $(out)/pdn.hash: $(out)/2_floorplan.odb flow/scripts/pdn.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/3_pdn.odb: flow/scripts/pdn.tcl $(out)/pdn.hash
+$(out)/3_pdn.odb: $(out)/pdn.hash | flow/scripts/pdn.tcl
 	$(openroad_stage)
 
 $(out)/taps.hash: $(out)/3_pdn.odb flow/scripts/taps.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/3_taps.odb: flow/scripts/taps.tcl $(out)/taps.hash
+$(out)/3_taps.odb: $(out)/taps.hash | flow/scripts/taps.tcl
 	$(openroad_stage)
 
 # ============================================================================
@@ -92,19 +94,19 @@ place: $(out)/3_place.odb $(out)/3_place.rpt $(out)/placed.png
 $(out)/scan.hash: $(out)/3_taps.odb flow/scripts/scan_swap.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/3_scan.odb: flow/scripts/scan_swap.tcl $(out)/scan.hash
+$(out)/3_scan.odb: $(out)/scan.hash | flow/scripts/scan_swap.tcl
 	$(openroad_stage)
 
 $(out)/global.hash: $(out)/3_scan.odb flow/scripts/global_place.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/3_global.odb: flow/scripts/global_place.tcl $(out)/global.hash
+$(out)/3_global.odb: $(out)/global.hash | flow/scripts/global_place.tcl
 	$(openroad_stage)
 
 $(out)/place.hash: $(out)/3_global.odb flow/scripts/scan_stitch.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/3_place.odb: flow/scripts/scan_stitch.tcl $(out)/place.hash
+$(out)/3_place.odb: $(out)/place.hash | flow/scripts/scan_stitch.tcl
 	$(openroad_stage)
 
 $(out)/3_place.rpt: flow/scripts/report.tcl $(out)/3_place.odb $(stage_common)
@@ -175,7 +177,7 @@ cts: $(out)/4_cts.odb $(out)/4_cts.rpt
 $(out)/cts.hash: $(out)/3_place.odb flow/scripts/cts.tcl flow/scripts/clock_balance.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/4_cts.odb: flow/scripts/cts.tcl $(out)/cts.hash
+$(out)/4_cts.odb: $(out)/cts.hash | flow/scripts/cts.tcl
 	$(openroad_stage)
 
 # The report loads TT beside SS and FF, so it does not use load.tcl. Its
@@ -190,7 +192,7 @@ grt: $(out)/5_grt.odb
 $(out)/grt.hash: $(out)/4_cts.odb flow/scripts/global_route.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/5_grt.odb: flow/scripts/global_route.tcl $(out)/grt.hash
+$(out)/5_grt.odb: $(out)/grt.hash | flow/scripts/global_route.tcl
 	$(openroad_stage)
 
 # ============================================================================
@@ -204,7 +206,7 @@ route: $(out)/5_route.odb
 $(out)/route.hash: $(out)/5_grt.odb flow/scripts/detail_route.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/5_route.odb: flow/scripts/detail_route.tcl $(out)/route.hash
+$(out)/5_route.odb: $(out)/route.hash | flow/scripts/detail_route.tcl
 	$(openroad_stage)
 
 # The last violations are repaired on the routed database, and only the
@@ -218,7 +220,7 @@ $(out)/5_route.spef: flow/scripts/extract.tcl $(out)/5_route.odb
 $(out)/eco.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/5_eco.odb: flow/scripts/eco.tcl $(out)/eco.hash
+$(out)/5_eco.odb: $(out)/eco.hash | flow/scripts/eco.tcl
 	$(openroad_stage)
 
 final: $(out)/6_final.odb $(out)/routed.png
@@ -226,7 +228,7 @@ final: $(out)/6_final.odb $(out)/routed.png
 $(out)/final.hash: $(out)/5_eco.odb flow/scripts/final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(out)/6_final.odb: flow/scripts/final.tcl $(out)/final.hash
+$(out)/6_final.odb: $(out)/final.hash | flow/scripts/final.tcl
 	$(openroad_stage)
 
 $(out)/routed.png: flow/scripts/image.tcl $(out)/6_final.odb
