@@ -97,7 +97,7 @@ ID    Severity  Failing case                                          Fix       
                 blocks of a sector.
 28    minor     The size of 89,000 placed cells named no run and was  Section 12 calls it an estimate and cites run r01.   first placed run
                 not marked as an estimate.
-29    moderate  A one-cycle sector makes no update, so "busy until    Section 8 gives edge L + 40 for a sector that makes   config
-                its last update is written" and "falls at L + 50"     no update.
-                disagree for it (STATUS.BUSY reads 0 from L + 40).
+29    moderate  A one-cycle sector makes no update, so "busy until    Section 8 gives edge L + 41 for a sector that makes   config
+                its last update is written" and "falls at L + 50"     no update, where the busy register falls.
+                disagree for it (STATUS.BUSY reads 0 earlier).
 ====  ========  ====================================================  ====================================================  ==========================

@@ -455,7 +455,7 @@ on the north edge and its last table update is written to the lane tables.
 STATUS.BUSY falls at edge *L* + 50, where *L* is the edge that samples the
 sector's last cycle on ``feed_in``, which is 12 cycles after that cycle's
 output. A one-cycle sector makes no table update, and STATUS.BUSY falls at
-edge *L* + 40. A
+edge *L* + 41. A
 configuration write while enabled or busy completes with PSLVERR and changes
 nothing. Clearing the enable while a sector is in flight therefore stops no
 sector, and configuration is accepted as soon as the sector has drained,
