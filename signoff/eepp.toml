@@ -122,7 +122,7 @@ reason = "core read-data hold registers, loaded only at the edge that raises the
 # Raw resets
 [[crossing]]
 scheme = "reset"
-modes  = ["func"]
+modes  = ["func", "shift"]
 from   = ["rst_n", "apb_rst_n"]
 to     = ["core_reset_sync.meta", "apb_reset_sync.meta"]
 reason = "each raw reset is sampled as data by its own two-stage eepp_reset_sync, because no ASAP7 scan flop has an asynchronous reset"

@@ -9,10 +9,6 @@
 create_clock -name clk     -period 10000 [get_ports clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
-# Scan shift is on, so the chains run from SI to SI and the clock gates
-# are held open.
-set_case_analysis 1 [get_ports scan_en]
-
 source [file join [file dirname [info script]] eepp_common.sdc]
 
 # ----------------------------------------------------------------------------
@@ -43,3 +39,21 @@ set_input_delay  {*}$bus -min 0    $bus_inputs
 set_input_delay  {*}$bus -max 4000 $bus_inputs
 set_output_delay {*}$bus -min 0    $bus_outputs
 set_output_delay {*}$bus -max 4000 $bus_outputs
+
+# ----------------------------------------------------------------------------
+# Scan enable, clk and apb_clk
+# ----------------------------------------------------------------------------
+
+# scan_en is not held at 1 here, because a constant has no timing arc and
+# the enable tree to the SE pins of the scan flops and clock gates would go
+# unchecked. With scan_en free, the mode times shift and capture together.
+set_input_delay  {*}$core -min 0    [get_ports scan_en]
+set_input_delay  {*}$core -max 4000 [get_ports scan_en]
+set_input_delay  {*}$bus  -min 0    -add_delay [get_ports scan_en]
+set_input_delay  {*}$bus  -max 4000 -add_delay [get_ports scan_en]
+
+# The tester drives scan_en once for both domains, so its launch on each
+# clock also reaches the other domain, where the 889 ps bound between the
+# clocks would apply. Its setup is bounded to one test period instead, and
+# its hold is checked against each domain's own clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
