@@ -12,7 +12,8 @@ create_clock -name apb_clk -period 4000 [get_ports apb_clk]
 # The implementation flow sets ::scan_free, so that the shift paths through
 # SI are timed, and repaired for hold, along with the functional ones.
 if {[info exists ::scan_free]} {
-  # The scan enable is steady in either mode, so its own paths are not timed.
+  # scan_en has its budget only in the shift mode, against the 100 MHz
+  # test clock, so its paths are cut here, where the clocks are functional.
   set_false_path -from [get_ports scan_en]
 } else {
   # Scan shift is off in functional mode, so only the D inputs of the scan
