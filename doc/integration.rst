@@ -60,7 +60,10 @@ so the SoC budget must leave room for both.
 Full scan uses nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
 and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_clk``. ``scan_en`` shifts the
 chains and holds every clock gate open. Shift is timed at 100 MHz, with 4 ns
-of each period given to the tester at every port. The scan flops of ASAP7
+of each period given to the tester at every port. The SoC must hold
+``scan_en`` low in functional operation. In test, ``scan_en`` has the same
+budget against both clocks, so it may change from each test clock edge and
+must be settled 4 ns after it. The scan flops of ASAP7
 have only an inverted output, so each chain inverts its data at every flop.
 
 6. Hand-off views

@@ -99,8 +99,10 @@ does not load them. The lane tables' read captures are the exception: their
 gate also opens during reset, which loads a word that no valid flag follows.
 
 The SDC names the clocks ``clk`` and ``apb_clk``. The mode ``func`` holds
-``scan_en`` at 0. The mode ``shift`` holds ``scan_en`` at 1 and runs both
-clocks at 10 ns, with 4 ns of each period given to the tester at every port.
+``scan_en`` at 0. The mode ``shift`` runs both clocks at 10 ns, with 4 ns of
+each period given to the tester at every port. It does not hold ``scan_en``,
+because a held enable has no timing arc. ``scan_en`` is an input of both
+clocks there, so the mode times shift, capture and the enable tree together.
 
 3.1 Reset of the core domain alone
 ----------------------------------
@@ -494,6 +496,10 @@ Full scan uses nine chains. Chains 0 to 7 cover the core domain in balanced
 lengths, and chain 8 covers the APB domain, so no chain crosses a clock
 domain and none ends on the first stage of a synchronizer. Every clock gate
 has its test enable on ``scan_en``. The mode ``shift`` is timed at 100 MHz.
+``scan_en`` has the tester's 4 ns budget in it, so its tree must reach the SE
+pin of every scan flip-flop and clock gate within the remaining 6 ns less
+setup. Its hold is checked against each clock from the clock edge (minimum
+input delay 0).
 
 12. Size
 ========
