@@ -63,8 +63,8 @@ chains and holds every clock gate open. Shift is timed at 100 MHz, with 4 ns
 of each period given to the tester at every port. The SoC must hold
 ``scan_en`` low in functional operation. In test, ``scan_en`` has the same
 budget against both clocks, so it may change from each test clock edge and
-must be settled 4 ns after it. The scan flops of ASAP7
-have only an inverted output, so each chain inverts its data at every flop.
+must be settled 4 ns after it. The scan flops of ASAP7 have only an inverted
+output, so each chain inverts its data at every flop.
 
 6. Hand-off views
 =================
