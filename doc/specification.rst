@@ -547,7 +547,8 @@ has its test enable on ``scan_en``. The mode ``shift`` is timed at 100 MHz.
 ``scan_en`` has the tester's 4 ns budget in it, so its tree must reach the SE
 pin of every scan flip-flop and clock gate within the remaining 6 ns less
 setup. Its hold is checked against each clock from the clock edge (minimum
-input delay 0).
+input delay 0). The implementation flow times the same hold in every stage,
+so that hold repair covers the enable tree.
 
 12. Size
 ========

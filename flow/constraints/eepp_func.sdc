@@ -12,9 +12,11 @@ create_clock -name apb_clk -period 4000 [get_ports apb_clk]
 # The implementation flow sets ::scan_free, so that the shift paths through
 # SI are timed, and repaired for hold, along with the functional ones.
 if {[info exists ::scan_free]} {
-  # scan_en has its budget only in the shift mode, against the 100 MHz
-  # test clock, so its paths are cut here, where the clocks are functional.
-  set_false_path -from [get_ports scan_en]
+  # The setup budget of scan_en belongs to the shift mode, against the
+  # 100 MHz test clock, so its setup is cut here. Its hold is timed below
+  # with the shift mode's minimum input delay, so that hold repair covers
+  # the enable tree, which the shift mode alone would leave unrepaired.
+  set_false_path -setup -from [get_ports scan_en]
 } else {
   # Scan shift is off in functional mode, so only the D inputs of the scan
   # flops are timed.
@@ -22,6 +24,11 @@ if {[info exists ::scan_free]} {
 }
 
 source [file join [file dirname [info script]] eepp_common.sdc]
+
+if {[info exists ::scan_free]} {
+  set_input_delay {*}[at_mean_arrival clk]     -min 0            [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival apb_clk] -min 0 -add_delay [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Feed, clk
