@@ -581,22 +581,24 @@ die width is 1.5 times the die height, rounded to a multiple of 1.728 um.
 That grid holds a whole number of sites and of M1, M3, M5 and M7 tracks, so
 abutted copies share one placement and routing grid.
 
-At RTL freeze the outline is fixed at the figures that these rules give for
-the frozen netlist, and it joins the locked limits. Until then it follows
-each synthesis. The table gives the figures of run r12.
+At RTL freeze the outline was fixed at the figures that these rules gave
+for the frozen netlist (run r13), and the floorplan script now holds them as
+fixed figures, so that a later netlist change cannot move the pins of
+abutted copies. The die area joins the locked limits as a goal. The table
+gives the figures of run r13.
 
 ======================  ==========================================  ==================
-Quantity                Rule                                        Run r12
+Quantity                Rule                                        Run r13
 ======================  ==========================================  ==================
-cell area               synthesized standard cells                  11,286.0 um2
+cell area               synthesized standard cells                  11,799.2 um2
 macro area              four 32x46 and one 64x64 register file      642.7 um2
-core area *A*           (cells + macros) / 0.54                     22,090.1 um2
-*H* from the formula                                                123.154 um
-core height             *H* − 2 *m*, rounded to whole rows          120.960 um
-die height              core height + 2 *m*                         123.120 um
-die width               1.5 x die height, on the 1.728 um grid      184.896 um
-core width              die width − 2 *m*                           182.736 um
-die area                                                            22,764.4 um2
+core area *A*           (cells + macros) / 0.54                     23,040.6 um2
+*H* from the formula                                                125.737 um
+core height             *H* − 2 *m*, rounded to whole rows          123.660 um
+die height              core height + 2 *m*                         125.820 um
+die width               1.5 x die height, on the 1.728 um grid      188.352 um
+core width              die width − 2 *m*                           186.192 um
+die area                                                            23,698.4 um2
 utilization             (cells + macros) / core area                54.0%
 ======================  ==========================================  ==================
 

@@ -25,15 +25,11 @@ proc dbu {microns} {
   return [ord::microns_to_dbu $microns]
 }
 
-proc snap {value grid} {
-  return [expr {round($value / $grid) * $grid}]
-}
-
 # ============================================================================
 # Outline
 # ============================================================================
 
-# Core sized for 54% utilization of the synthesized cells and the macros
+# Cell and macro area, for the utilization reported below
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,22 +41,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / 0.54}]
 
-# The die is 1.5 times as wide as it is tall, with a margin of four rows
-# (twenty sites) around the core. Solving (1.5 H - 2 m) (H - 2 m) = A for
-# the die height H gives the expression below.
+# The outline is fixed at the figures that 54% utilization gave at RTL
+# freeze, so that a later netlist change cannot move the pins of abutted
+# copies. The core held 11,799.2 um2 of synthesized cells and 642.7 um2 of
+# macros (run r13). The die is 1.5 times as wide as it is tall with a margin
+# of four rows, its height a whole number of rows plus the margins and its
+# width a multiple of 1.728 um (specification, section 13.1).
 set site_width  0.054
-set row_height  0.270
 set margin      1.080
-set die_height  [expr {(5 * $margin + sqrt($margin ** 2 + 6 * $core_area)) / 3}]
-set core_height [snap [expr {$die_height - 2 * $margin}] $row_height]
-set die_height  [expr {$core_height + 2 * $margin}]
-
-# The width is a multiple of 1.728 um, which holds a whole number of sites
-# and of M1, M3, M5 and M7 tracks, so that abutted copies share one grid.
-set die_width  [snap [expr {1.5 * $die_height}] 1.728]
-set core_width [expr {$die_width - 2 * $margin}]
+set die_width   188.352
+set die_height  125.820
+set core_width  [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
