@@ -217,11 +217,19 @@ $(out)/5_route.spef: flow/scripts/extract.tcl $(out)/5_route.odb
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(out)/logs/5_extract.log $<
 
-$(out)/eco.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(stage_common) FORCE
+# Two rounds, each repairing on the extracted wires of the one before. A
+# round that finds every check met passes its database on unchanged.
+$(out)/eco_1.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(out)/5_eco_1.odb: $(out)/eco_1.hash | flow/scripts/eco.tcl
+	export ECO_SOURCE=5_route ECO_TARGET=5_eco_1 && $(openroad_stage)
+
+$(out)/eco.hash: $(out)/5_eco_1.odb flow/scripts/eco.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(out)/5_eco.odb: $(out)/eco.hash | flow/scripts/eco.tcl
-	$(openroad_stage)
+	export ECO_SOURCE=5_eco_1 ECO_TARGET=5_eco && $(openroad_stage)
 
 final: $(out)/6_final.odb $(out)/routed.png
 

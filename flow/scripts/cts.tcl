@@ -275,6 +275,59 @@ $buffer setPlacementStatus PLACED
 source flow/scripts/clock_balance.tcl
 clock_balance::run clk 30 12 4
 
+# ----------------------------------------------------------------------------
+# Lane table read captures
+# ----------------------------------------------------------------------------
+
+# The read captures of the lane tables launch the whitening products, the
+# longest stage of the forward path, and they take their data from the
+# register files with over 500 ps to spare at placement. In run r13 they
+# sat behind three of the tree builder's delay buffers and launched 67 ps
+# after the products' registers captured. Their clock gates are moved up
+# by two of those buffers, so that they launch about 40 ps earlier and
+# stay inside the spread of the other registers.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set capture_moves 2
+foreach inst [$block getInsts] {
+  if {![string match *capture_gate/icg [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  for {set move 0} {$move < $capture_moves} {incr move} {
+    set driver [net_driver $net]
+    if {$driver eq {} || ![string match *delaybuf_* [$driver getName]]} {
+      error "capture gate [$inst getName] has no delay buffer to move above"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  puts "Capture gate [$inst getName] moved to [$net getName]"
+}
+
+# Delay buffers left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match *delaybuf_* [$inst getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+  }
+}
+
 global_connect
 detailed_placement
 

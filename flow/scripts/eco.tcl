@@ -3,7 +3,13 @@
 # ============================================================================
 
 source flow/scripts/load.tcl
-read_db $out/5_route.odb
+
+# The stage runs in rounds, each from the database and parasitics of the
+# one before: round 1 from the routed database, round 2 from round 1.
+set source $::env(ECO_SOURCE)
+set target $::env(ECO_TARGET)
+
+read_db $out/$source.odb
 set_dont_use $dont_use
 
 set block [ord::get_db_block]
@@ -13,8 +19,8 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # The kit's extraction rules have one corner, which serves both.
-read_spef -corner ss $out/5_route.spef
-read_spef -corner ff $out/5_route.spef
+read_spef -corner ss $out/$source.spef
+read_spef -corner ff $out/$source.spef
 
 # Wire values for the buffers that repair adds
 source $platform/setRC.tcl
@@ -25,9 +31,18 @@ set scan_free 1
 read_sdc flow/constraints/eepp_func.sdc
 set_propagated_clock [all_clocks]
 
+set setup_before [sta::worst_slack -corner ss -max]
+set hold_before  [sta::worst_slack -corner ff -min]
 puts [format "before: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
-  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-  [sta::worst_slack -corner ff -min]]
+  $setup_before [sta::total_negative_slack -corner ss -max] $hold_before]
+
+# A round that starts with every check met passes its database on.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  puts "met before repair: database passed on unchanged"
+  write_db $out/$target.odb
+  file copy -force $out/$source.spef $out/$target.spef
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -42,11 +57,12 @@ foreach inst [$block getInsts] {
 
 # Slews are repaired first: in run r07 the scan inputs of the LMS unit
 # read up to 374.8 ps at SS on extracted wires (limit 320 ps), which the
-# global-routing estimate had not shown. Setup is repaired to 5 ps, since
-# routing the changed nets again took 3.2 ps back in that run.
+# global-routing estimate had not shown. Setup is repaired to 10 ps, since
+# routing the changed nets again took 3.2 ps back in run r07 and 10.3 ps in
+# run r13.
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 global_connect
@@ -71,7 +87,7 @@ dict for {name net} $changed {
   }
 }
 
-global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${target}_congestion.rpt
 
 set route_limit {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITER)] && $::env(DETAILED_ROUTE_END_ITER) ne ""} {
@@ -79,16 +95,16 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITER)] && $::env(DETAILED_ROUTE_END_IT
 }
 
 detailed_route {*}$route_limit \
-  -output_drc           $out/5_eco_drc.rpt \
+  -output_drc           $out/${target}_drc.rpt \
   -verbose 1
 
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
-check_antennas -report_file $out/5_eco_antennas.rpt
+check_antennas -report_file $out/${target}_antennas.rpt
 
 report_design_area
-write_db $out/5_eco.odb
+write_db $out/$target.odb
 
 # ----------------------------------------------------------------------------
 # Timing after the round
@@ -97,9 +113,9 @@ write_db $out/5_eco.odb
 # Extraction drops the router's patches, so it follows the write.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_eco.spef
-read_spef -corner ss $out/5_eco.spef
-read_spef -corner ff $out/5_eco.spef
+write_spef $out/$target.spef
+read_spef -corner ss $out/$target.spef
+read_spef -corner ff $out/$target.spef
 
 puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
