@@ -312,6 +312,71 @@ foreach inst [$block getInsts] {
   puts "Capture gate [$inst getName] moved to [$net getName]"
 }
 
+# ----------------------------------------------------------------------------
+# Target products
+# ----------------------------------------------------------------------------
+
+# The correlator bank's copy of the target and its autocorrelation R0 to R2
+# change only while the block is idle, and they feed the products of the
+# correlator stages. In run r13 they sat on the free-running tree, whose
+# leaf there took 57 ps, and launched 60 ps after the stage that they feed
+# captured (setup -11.9 ps after the ECO). They get leaf buffers of their
+# own, driven from the net above their leaf's parent, which brings them to
+# the early end of the registers' spread.
+set target_registers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match correlator_bank/autocorrelation* $name] || [string match {correlator_bank/tap[0-2]*} $name]} {
+    lappend target_registers $inst
+  }
+}
+if {[llength $target_registers] == 0} {
+  error "no target registers found in the correlator bank"
+}
+
+set by_leaf [dict create]
+foreach inst $target_registers {
+  dict lappend by_leaf [[$inst findITerm CLK] getNet] $inst
+}
+
+set count 0
+dict for {leaf_net registers} $by_leaf {
+  set leaf   [net_driver $leaf_net]
+  set parent [net_driver [[$leaf findITerm A] getNet]]
+  if {$parent eq {} || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+    error "target registers on [$leaf_net getName] have no buffer two levels up"
+  }
+  set source [[$parent findITerm A] getNet]
+
+  set x 0
+  set y 0
+  foreach inst $registers {
+    lassign [$inst getLocation] rx ry
+    incr x $rx
+    incr y $ry
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+
+  set master [$leaf getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_target_$count]
+  set net    [odb::dbNet_create $block clknet_target_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts [format "Target registers: %d from %s moved to %s on %s" \
+    [llength $registers] [$leaf_net getName] [$buffer getName] [$source getName]]
+  incr count
+}
+
 # Delay buffers left without loads
 set removed 1
 while {$removed} {
