@@ -297,7 +297,7 @@ proc net_driver {net} {
 
 set capture_moves 2
 foreach inst [$block getInsts] {
-  if {![string match *capture_gate/icg [$inst getName]]} continue
+  if {![string match pattern_fetch/*capture_gate/icg [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
   for {set move 0} {$move < $capture_moves} {incr move} {
