@@ -59,10 +59,11 @@ foreach inst [$block getInsts] {
 # read up to 374.8 ps at SS on extracted wires (limit 320 ps), which the
 # global-routing estimate had not shown. Setup is repaired to 10 ps, since
 # routing the changed nets again took 3.2 ps back in run r07 and 10.3 ps in
-# run r13.
+# run r13. The last gasp, which sizes along the worst paths once more, is
+# kept here, where few endpoints are left.
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_last_gasp
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 global_connect
