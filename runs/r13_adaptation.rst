@@ -108,8 +108,6 @@ Fixes
   placement with the tree alone changed, global routing read setup −34.4 ps
   (TNS −697.9 ps) against −42.1 ps, and the whitening products left the
   list of the worst endpoints.
-- The target copy and autocorrelation registers get leaf buffers of their
-  own, driven from the net above their leaf's parent.
 - The ECO runs two rounds, each repairing on the extracted wires of the
   round before, and repairs setup to 10 ps against the 10.3 ps that
   rerouting took back here.
@@ -117,6 +115,14 @@ Fixes
   the shift mode's minimum input delay. On this run's tree the enable reached
   SE pins up to 4.0 ps too early at FF, which the cut path had hidden from
   hold repair.
+
+Two trials gave the correlator bank's target copy and autocorrelation
+registers an earlier clock, and both were dropped. With leaf buffers of
+their own on the root net of the free-running tree, that net's load moved
+every free-running register from 295.6 to 331.0 ps. With leaf buffers
+driven from the net of their old leaf, the new buffer took 74.9 ps on the
+slow slew of that net, and setup after the tree's repair read −49.6 ps
+against −39.4 ps. Their paths are left to the ECO rounds.
 
 The run also showed that a fresh checkout ran every stage again, because
 each stage's script was a plain prerequisite and a checkout dates it anew.
