@@ -64,6 +64,62 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal
+# ----------------------------------------------------------------------------
+# Useful skew at the failing endpoints
+# ----------------------------------------------------------------------------
+
+# Setup that sizing cannot mend comes from launch and capture registers
+# clocked far apart (run r13: 60 ps on the correlator's R1 products). A
+# failing register whose own outgoing paths have slack to spare gets
+# buffers in front of its clock pin, which move that spare to its incoming
+# paths. Hold repair below then covers the paths that the later clock
+# shortens. Port registers keep their clock, because the port budgets and
+# the window of the west and east registers count from it.
+set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set skew_spare  45.0
+set skew_registers {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set name [$inst getName]
+  if {[string match feed/* $name] || [string match backend/correction/corr_* $name] || [string match apb_slave/* $name]} continue
+  set incoming [get_property [get_pins -of_objects $cell -filter "lib_pin_name == D"] slack_max]
+  if {![string is double -strict $incoming] || $incoming >= 0} continue
+  set outgoing [get_property [get_pins -of_objects $cell -filter "lib_pin_name == QN"] slack_max]
+  if {![string is double -strict $outgoing] || $outgoing < $skew_spare} continue
+  lappend skew_registers [list $inst $incoming $outgoing]
+}
+
+# One buffer gives about 18 ps at SS. A register gets one for every 15 ps
+# that it misses by, with the setup margin, up to three.
+set skewed 0
+set added 0
+foreach entry $skew_registers {
+  lassign $entry inst incoming outgoing
+  set count [expr {min(3, int(ceil((10.0 - $incoming) / 15.0)))}]
+  if {$outgoing < $skew_spare + 25.0 * $count} continue
+  set clock_pin [$inst findITerm CLK]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set clock_net [$clock_pin getNet]
+    set buffer [odb::dbInst_create $block $skew_master clkskew_${target}_$added]
+    set net    [odb::dbNet_create $block clknet_skew_${target}_$added]
+    $net setSigType CLOCK
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "  skew %-50s D %6.1f ps, QN %6.1f ps, %d buffers" [$inst getName] $incoming $outgoing $count]
+  incr skewed
+}
+puts "Registers given a later clock: $skewed, with $added buffers"
+if {$skewed} {
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 10 -skip_buffer_removal
+}
+
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 global_connect
