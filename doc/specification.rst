@@ -630,25 +630,53 @@ below each register file is kept free of cells.
 
 The lane tables are ``pattern_fetch/g_lane[n].table_memory/register_file``
 and the delay buffer is ``backend/delay_buffer/buffer``. The table gives their
-places in run r12. The x positions depend only on the channel width and the
-site grid, and the y positions on the core top.
+places in run r14, read from its floorplan database. The x positions depend
+only on the channel width and the site grid, and the y positions on the core
+top.
 
 ============  =================  ======  ===================  ===================
 Instance      Macro              Orient  x (um)               y (um)
 ============  =================  ======  ===================  ===================
-lane 0        fakeregfile_32x46  MY      1.080 to 7.160       105.216 to 122.016
-lane 1        fakeregfile_32x46  MY      12.582 to 18.662     105.216 to 122.016
-lane 2        fakeregfile_32x46  MY      24.084 to 30.164     105.216 to 122.016
-lane 3        fakeregfile_32x46  MY      35.586 to 41.666     105.216 to 122.016
-delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     94.032 to 122.032
+lane 0        fakeregfile_32x46  MY      1.080 to 7.160       107.904 to 124.704
+lane 1        fakeregfile_32x46  MY      12.582 to 18.662     107.904 to 124.704
+lane 2        fakeregfile_32x46  MY      24.084 to 30.164     107.904 to 124.704
+lane 3        fakeregfile_32x46  MY      35.586 to 41.666     107.904 to 124.704
+delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     96.720 to 124.720
 ============  =================  ======  ===================  ===================
 
 The standard cells are placed by timing-driven global placement, with no
-region for any unit. In run r12, whose LMS unit still adapted from the
-forward path, the whitening unit and the pattern fetch lay under the lane
-tables, the correlators filled the centre and the north-east, the LMS unit
-lay in the south-west, the ranker in the south-east, the correction logic
-south of the centre, and the APB slave at the south centre beside its pins.
+region for any unit. The table gives the centre of each unit's placed cells
+(the mean of the cell centres) in run r14.
+
+====================  =======  ===============
+Unit                  Cells    Centre (um)
+====================  =======  ===============
+correlator bank       41,147   121.1, 79.5
+LMS                   18,054   66.1, 25.4
+whitening             14,380   36.9, 85.5
+ranker                9,393    169.4, 42.5
+LMS error             1,256    69.8, 72.8
+reconvolution         910      47.1, 81.2
+core registers        908      78.5, 20.3
+pattern fetch         498      32.8, 94.8
+correction            383      131.7, 29.5
+APB slave             202      90.0, 2.5
+====================  =======  ===============
+
+The whitening unit and the pattern fetch lie under the lane tables, and the
+correlator bank fills the centre and the north-east. The LMS unit, with the
+master table, lies in the south-west and south centre, and its error unit
+lies south-east of the delay buffer, whose word it reads. The ranker lies in
+the south-east and the APB slave at the south centre beside its pins. Run
+r13 had the LMS unit's centre at 65.8, 25.2 um and the error unit's at
+69.5, 72.6 um.
+
+The paths between the register files and the units that use them had
+558.6 ps or more of slack at placement in run r13 (ideal clocks at SS), so
+they do not decide where the LMS unit lies, and no unit is given a region.
+At the placement of run r14 the worst setup paths lay in the correlator bank
+(−24.1 ps) and the whitening unit (−15.3 ps), and the LMS unit met its
+paths with 1.8 ps to spare.
 
 13.3 Pins
 ---------
