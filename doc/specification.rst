@@ -696,35 +696,35 @@ four tracks (0.192 um) apart:
   its last pin;
 - the pins of core chain *c* lie below the middle of eighth *c* of the die
   width, counted from 0 at the west. A pair that would fall within 2 um of
-  the central group is moved to 2 um outside it (none was in run r12).
+  the central group is moved to 2 um outside it (none was in run r14).
 
-The table gives the pin order of run r12 from its pin-order view
-(``eepp_pins.csv``). Offsets are pin centres from the south-west corner of
-the die, and they move with the outline until it is frozen.
+The table gives the pin order of run r14, read from its floorplan
+database. Offsets are pin centres from the south-west corner of the die.
+They follow from the outline, which is now fixed (section 13.1).
 
 =====  ==============================================  =====  =================
 Edge   Pins, in order of rising offset                 Layer  Offset (um)
 =====  ==============================================  =====  =================
-west   ``feed_in[0]`` to ``feed_in[40]``               M4     51.948 to 71.148
-east   ``feed_out[0]`` to ``feed_out[40]``             M4     51.948 to 71.148
+west   ``feed_in[0]`` to ``feed_in[40]``               M4     53.292 to 72.492
+east   ``feed_out[0]`` to ``feed_out[40]``             M4     53.292 to 72.492
 north  ``corr_valid``, ``corr_bits[0]`` to             M5     61.884 to 63.036
        ``corr_bits[3]``, ``corr_sos``, ``corr_eos``
-south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.532, 11.724
-south  ``scan_in[1]``, ``scan_out[1]``                 M5     34.668, 34.860
-south  ``scan_in[2]``, ``scan_out[2]``                 M5     57.756, 57.948
-south  ``scan_in[3]``, ``scan_out[3]``                 M5     80.892, 81.084
-south  ``scan_en``, ``rst_n``, ``clk``, ``apb_clk``,   M5     84.204 to 100.524
+south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.772, 11.964
+south  ``scan_in[1]``, ``scan_out[1]``                 M5     35.340, 35.532
+south  ``scan_in[2]``, ``scan_out[2]``                 M5     58.860, 59.052
+south  ``scan_in[3]``, ``scan_out[3]``                 M5     82.380, 82.572
+south  ``scan_en``, ``rst_n``, ``clk``, ``apb_clk``,   M5     85.932 to 102.252
        ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
        ``apb_pwrite``, ``apb_paddr[0]`` to
        ``apb_paddr[11]``, ``apb_pwdata[0]`` to
        ``apb_pwdata[31]``, ``apb_prdata[0]`` to
        ``apb_prdata[31]``, ``apb_pready``,
        ``apb_pslverr``
-south  ``scan_in[8]``, ``scan_out[8]``                 M5     100.908, 101.100
-south  ``scan_in[4]``, ``scan_out[4]``                 M5     103.980, 104.172
-south  ``scan_in[5]``, ``scan_out[5]``                 M5     127.116, 127.308
-south  ``scan_in[6]``, ``scan_out[6]``                 M5     150.204, 150.396
-south  ``scan_in[7]``, ``scan_out[7]``                 M5     173.340, 173.532
+south  ``scan_in[8]``, ``scan_out[8]``                 M5     102.636, 102.828
+south  ``scan_in[4]``, ``scan_out[4]``                 M5     105.948, 106.140
+south  ``scan_in[5]``, ``scan_out[5]``                 M5     129.468, 129.660
+south  ``scan_in[6]``, ``scan_out[6]``                 M5     153.036, 153.228
+south  ``scan_in[7]``, ``scan_out[7]``                 M5     176.604, 176.796
 =====  ==============================================  =====  =================
 
 Signals route on M2 to M7, and clock nets on M4 to M7 from the clock tree
