@@ -790,12 +790,12 @@ Every gated register group is clocked through ``eepp_clock_gate``, an ICG
 cell with its test enable on ``scan_en`` (section 11). The RTL instantiates
 the LVT ICGx1, and the clock tree stage swaps every gate to the SLVT ICGx2,
 which has the same pins, because the gated branches are the deepest of the
-tree. Run r12 had 129 clock gates.
+tree. Run r14 had 136 clock gates.
 
 The tree builder builds the trees of both clocks from SLVT buffers (BUFx4 to
 BUFx16f, with BUFx16f at the root), with sinks clustered by 20 within 30 um
 and the wire sized for M5. Each clock gate is a sink of the tree above it
-and the root of a tree of its own. The clock tree stage then makes four
+and the root of a tree of its own. The clock tree stage then makes five
 changes:
 
 1. The register files, whose own tree from the tree builder arrived well
@@ -803,31 +803,55 @@ changes:
    from the same net as the nearest leaf buffer of their original clock.
 2. The free-running registers (feed, repeat and synchronizers), which the
    tree builder delays to the latest gated branch, have that delay chain
-   cut back until they sit at the mean arrival at SS. In run r12 the 275
-   free-running registers were 5.3 ps after the mean, and no buffer was
+   cut back until they sit at the mean arrival at SS. In run r14 the 281
+   free-running registers were 1.8 ps after the mean, and no buffer was
    removed.
 3. One BUFx8 at the ``clk`` pin drives the roots of the tree.
 4. A balance pass bypasses delay buffers above late register groups and
    adds a buffer above early ones, within a window from 30 ps below to
    12 ps above the median arrival at SS. The late end is held closer,
-   because it sets the insertion delay. In run r12 it made five bypasses
-   and added one buffer, and took the arrivals at SS from 253.9 to
-   307.0 ps to 256.4 to 302.2 ps with placement parasitics.
+   because it sets the insertion delay. In run r14 it made five bypasses
+   and added no buffer, and took the late arrivals at SS from 260.7 to
+   314.0 ps to 260.7 to 304.1 ps (median 292.3 ps) with placement
+   parasitics.
+5. The clock gates of the lane tables' read captures are moved up by two of
+   the tree builder's delay buffers. The captures launch the whitening
+   products, the longest stage of the forward path, and take their data
+   from the register files with over 500 ps to spare. The move clocks them
+   about 40 ps earlier. In run r14 the gates of lanes 0 and 1 moved
+   to one delay net and those of lanes 2 and 3 to another.
 
-The clock targets and the figures of run r12, on extracted parasitics, are
-given below in ps. The insertion delay is the latest late arrival, with
-derates, at any register of ``clk``. Skew and the port-register window are
-spreads of the arrivals midway between early and late, over all registers of
-``clk`` and over the registers that capture ``feed_in`` or launch
-``feed_out``.
+The ECO rounds give useful skew to registers whose incoming paths fail.
+A failing register whose outgoing paths have at least 45 ps to spare, and
+25 ps more for each buffer, gets one BUFx2 in front of its clock pin for
+every 15 ps that it misses by with the 10 ps repair margin, up to three.
+Port registers are never skewed, because the port budgets and the
+port-register window count from their clock. In the first ECO round of
+run r14 one register (``correlator_bank/high_r1[0][18]``, 0.9 ps short) got
+one buffer.
+
+The clock targets and the figures of run r14 are given below in ps. Run
+r14 stopped in the detailed routing of its first ECO round, so the figures
+are read on its routed database before the ECO, with the parasitics
+extracted from it. The ECO adds clock buffers only at the registers that it
+skews. The insertion delay is the latest late arrival, with derates, at any
+register of ``clk``. Skew and the port-register window are spreads of the
+arrivals midway between early and late, over all registers of ``clk`` and
+over the registers that capture ``feed_in`` or launch ``feed_out``.
 
 ====================  =====  ======  ======  ======
 Figure                Limit  SS      TT      FF
 ====================  =====  ======  ======  ======
-insertion delay       350    297.0   237.4   209.4
-skew                  80     41.5    37.7    37.7
-port-register window  40     23.2    22.3    22.6
+insertion delay       350    310.6   245.4   212.7
+skew                  80     60.6    48.7    43.0
+port-register window  40     42.5    36.9    34.5
 ====================  =====  ======  ======  ======
+
+The port-register window misses its limit at SS. Every port register but
+one lies from 5.8 to 20.8 ps after the mean arrival at SS. Bit 0 of the
+repeat register hangs on a trunk net of the free-running tree
+(``clknet_1_1_0_clk_regs``) instead of a leaf, and is clocked 21.7 ps
+before the mean.
 
 13.6 Timing budget
 ------------------
@@ -855,8 +879,8 @@ tree stage reads the constraints again once the tree is built. Before the
 tree the clocks are ideal, and the delays count from the clock edge itself.
 
 The macro's insertion delay up to the mean therefore lies outside both
-shares. On the final database of run r12 at SS it is 254.6 ps for ``clk``
-and 115.4 ps for ``apb_clk``. The SoC clock tree must count it as the
+shares. On the routed database of run r14 at SS it is 259.8 ps for ``clk``
+and 114.0 ps for ``apb_clk``. The SoC clock tree must count it as the
 latency behind the clock pin, so that the SoC's registers and the macro's
 mean register see the same edge. Between two abutted copies whose clock
 pins see the same edge it cancels.
@@ -864,10 +888,10 @@ pins see the same edge it cancels.
 Inside the macro, the arrival of a port register relative to the mean
 counts against its share. An input register clocked *d* ps before the mean,
 or an output register clocked *d* ps after it, has *d* ps less. On the same
-database at SS, the registers that capture ``feed_in`` lay from 14.3 ps
-before to 8.9 ps after the mean, those that launch ``feed_out`` from 14.3
-to 3.4 ps before it, and the ``corr_*`` output registers from 0.8 to 2.1 ps
-after it.
+database at SS, the registers that capture ``feed_in`` lay from 21.7 ps
+before to 20.8 ps after the mean, those that launch ``feed_out`` from 21.7
+ps before to 7.7 ps after it, and the ``corr_*`` output registers from 10.7
+to 11.1 ps after it.
 
 13.7 Scan chains
 ----------------
@@ -884,20 +908,20 @@ at the flop nearest its ``scan_in`` pin and ends at the flop nearest its
 ``scan_out`` pin, because the ports' functional budget leaves about 300 ps
 for the wire, and a BUFx2 sits at every scan pin.
 
-The chain lengths of run r12, read from the scan shift simulation of its
-final netlist, are as follows.
+The chain lengths of run r14, read from its placement report after
+stitching, are as follows.
 
 =======  ========  ======
 Chain    Clock     Flops
 =======  ========  ======
-0        clk       1,300
-1        clk       1,301
-2        clk       1,301
-3        clk       1,301
-4        clk       1,300
-5        clk       1,301
-6        clk       1,301
-7        clk       1,301
+0        clk       1,349
+1        clk       1,350
+2        clk       1,349
+3        clk       1,350
+4        clk       1,350
+5        clk       1,349
+6        clk       1,350
+7        clk       1,350
 8        apb_clk   79
-total              10,485
+total              10,876
 =======  ========  ======
