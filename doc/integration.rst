@@ -11,64 +11,148 @@ EEPP post-processor: integration notes
 ============
 
 The macro is placed four times, as two abutted copies in a row for each
-actuator. The feed pins lie on M4 on the west and east edges at identical
-offsets and in identical bit order, so ``feed_out[i]`` of the first copy
-meets ``feed_in[i]`` of the second with no channel between them. The die
-width is a multiple of 1.728 um, which holds whole numbers of placement sites
-and of M1, M3, M5 and M7 tracks, so abutted copies share one routing grid.
-The corrected outputs leave on the north edge, toward the ECC decoder. The
-clocks, resets, APB and scan pins are on the south edge.
+actuator. Every copy is placed unmirrored (R0), so that the feed enters on
+the west, the corrected outputs face the ECC decoder on the north, and the
+bit order matches across the abutment. The outline is 188.352 by 125.820 um
+and has been fixed since RTL freeze (specification, section 13.1). The die
+width is a multiple of 1.728 um, which holds whole numbers of placement
+sites and of M1, M3, M5 and M7 tracks, so abutted copies share one routing
+grid.
 
-The specification (section 13) derives the outline and gives the pin order
-and offsets. The outline follows the synthesized area at 54% utilization,
-so it and the pin offsets change with the RTL until the outline is frozen.
+The feed pins lie on M4, ten tracks (0.480 um) apart, with bit 0 lowest.
+``feed_in`` on the west edge and ``feed_out`` on the east edge have
+identical offsets and bit order, from 53.292 um for bit 0 to 72.492 um for
+bit 40 above the south edge (run r14). ``feed_out[i]`` of the first copy
+therefore meets ``feed_in[i]`` of the second with no channel between them,
+and the SoC routes nothing across the abutment.
+
+The abutted hop has almost no wire, so its hold at FF rests on the cells
+inside the two copies. The feed's minimum input and output delays are 0 ps
+from the mean clock arrival of each copy, so both clock pins must see the
+same edge, and each copy's repeat and feed registers must stay inside its
+port-register window (section 2). The pair comparison (section 6) times
+the hop at SS, TT and FF.
+
+The corrected outputs ``corr_*`` leave on M5 on the north edge, from 61.884
+to 63.036 um east of the west edge (run r14). The clocks, the resets,
+``scan_en`` and the APB pins form one M5 group at the centre of the south
+edge, and the scan pins of the eight core chains are spread along the
+south edge, one pair in each eighth of its width. The specification
+(section 13.3) gives the offset of every pin.
 
 2. Clocks and resets
 ====================
 
-``clk`` (1.125 GHz) and ``apb_clk`` (250 MHz) are asynchronous and must both
-run while their resets are asserted. Each reset must be held for at least
-two cycles of its own clock. The feed repeat register has no reset and runs
-on the free clock, so a reset of one copy never interrupts the feed of the
-next. The clock must reach the west and east port registers of both abutted
-copies at the same time, because the minimum input and output delays of the
-feed are 0 ps from the mean clock arrival. Every port budget counts from the
-mean arrival at the macro's registers, so the SoC clock tree must count the
-macro's insertion delay up to that mean as the latency behind the ``clk``
-and ``apb_clk`` pins (specification, section 13.6).
+``clk`` (1.125 GHz) and ``apb_clk`` (250 MHz) are asynchronous. The macro
+crosses between them in one handshake with two-stage synchronizers, so the
+SoC may take them from unrelated sources. Both clocks must run while their
+resets are asserted.
+
+Every port budget counts from the mean clock arrival at the macro's
+registers (specification, section 13.6). The SoC clock tree must therefore
+count the macro's insertion delay up to that mean as the latency behind the
+``clk`` and ``apb_clk`` pins. Between two abutted copies whose clock pins
+see the same edge it cancels. The table gives the figures of run r14 in ps.
+Run r14 stopped in its first ECO round, so they are read on its routed
+database before the ECO, with the parasitics extracted from it.
+
+============================================  ======  ======  ======
+Figure                                        SS      TT      FF
+============================================  ======  ======  ======
+``clk``, mean arrival at the registers        259.8   204.6   176.7
+``clk``, latest arrival (limit 350)           310.6   245.4   212.7
+``apb_clk``, mean arrival at the registers    114.0   85.6    71.2
+port-register window (limit 40)               42.5    36.9    34.5
+============================================  ======  ======  ======
+
+The port-register window is the spread of the clock arrivals at the
+registers that capture ``feed_in`` or launch ``feed_out``. In run r14 it
+misses its limit at SS, because one bit of the repeat register is clocked
+from a trunk of the tree (specification, section 13.5).
+
+The SoC must hold ``scan_en`` low in functional operation, in which the
+macro is timed with it at 0. In scan shift both clocks run at 100 MHz, and
+``scan_en`` has the same budget against both, so it may change from each
+test clock edge and must be settled 4 ns after it.
+
+Each reset must be held for at least two cycles of its own clock. Either
+domain can be reset alone at any time, as the table shows.
+
+=============  ================================================================
+Reset          Effect
+=============  ================================================================
+``rst_n``      The enable, copy number, target, step sizes, normalization
+               target, counters and pipeline are cleared. Nothing of a sector
+               in flight leaves on ``corr_*``. The master and lane tables keep
+               their contents. An APB access in flight ends with PSLVERR
+               unless the APB side had already seen the core's acknowledge,
+               and every access ends at once with PSLVERR while the core is
+               in reset.
+               ``feed_out`` goes on, because the repeat register has no reset.
+``apb_rst_n``  An access in flight is abandoned, and stays performed if the
+               core had performed it. ``apb_pready`` stays low while the reset
+               lasts. The core's configuration and tables are not affected.
+=============  ================================================================
+
+The specification (sections 3.1 and 3.2) gives the exact rules.
 
 3. Software sequence
 ====================
 
 After power-up, software must load every master table entry (32 entries of
 five words), the target, the step shifts, the normalization target and the
-copy number, then set CTRL.ENABLE. The tables are not reset, so they keep
-their contents through a core reset, and only the configuration registers
-need to be written again after it. Configuration can be changed only while
-ENABLE is clear and STATUS.BUSY is low. The register map is in the interface
-document.
+copy number, and then set CTRL.ENABLE, which acts at the next sector start.
+The tables are not reset, so after a core reset only the configuration
+registers need to be written again.
+
+Configuration can be written only while CTRL.ENABLE is clear and
+STATUS.BUSY is low. A write at any other time ends with PSLVERR and changes
+nothing. To change the configuration while sectors run, software clears
+CTRL.ENABLE and waits for STATUS.BUSY to fall. The sector in flight
+finishes, and STATUS.BUSY falls at edge *L* + 50, where *L* is the edge that
+samples the sector's last cycle on ``feed_in``, or at *L* + 41 for a
+one-cycle sector, which makes no table update (specification, section 8).
+The register map is in the interface document.
 
 4. Power
 ========
 
 The supply pins are the M9 straps of VDD and VSS. M8 and M9 carry power
-only, and signals use M2 to M7 (M1 carries the cells' own pins and rails). The static IR-drop budget is 2% of the
-supply on each rail, with 2.0 mW for each lane table and 3.0 mW for the delay
-buffer. The drop of this macro and the drop of the SoC grid above it add.
-The specification (section 13.4) holds the macro to half of the 2%, and the
-SoC grid from the bumps to the M9 straps must stay within the other half.
+only, and signals use M2 to M7 (M1 carries the cells' own pins and rails).
+The static IR-drop budget is 2% of the supply on each rail, with 2.0 mW for
+each lane table and 3.0 mW for the delay buffer. The drop of this macro and
+the drop of the SoC grid above it add. The specification (section 13.4)
+holds the macro to 1.0%, and the SoC grid from the bumps to the M9 straps
+must stay within the other 1.0%.
+
+Run r14 reached no final database, so the figures below are those of run
+r12, whose netlist preceded the adaptation from the delay buffer and whose
+outline was 184.896 by 123.120 um.
+
+==============================  =============================  =====
+Figure                          Value                          Run
+==============================  =============================  =====
+static IR drop, VDD             0.79% (40% of the 2%)          r12
+static IR drop, VSS             0.86% (43% of the 2%)          r12
+power, workload                 56.8 mW                        r12
+==============================  =============================  =====
+
+The drop is taken with ideal supplies at the M9 pin shapes. The power is
+the sign-off command's figure, from the activity of the testbench's workload
+run (back-to-back sectors at four positions a cycle, with APB accesses
+beside them) simulated on the final netlist with ``clk`` at 889 ps.
 
 5. Test
 =======
 
 Full scan uses nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
-and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_clk``. ``scan_en`` shifts the
-chains and holds every clock gate open. Shift is timed at 100 MHz, with 4 ns
-of each period given to the tester at every port. The SoC must hold
-``scan_en`` low in functional operation. In test, ``scan_en`` has the same
-budget against both clocks, so it may change from each test clock edge and
-must be settled 4 ns after it. The scan flops of ASAP7 have only an inverted
-output, so each chain inverts its data at every flop.
+and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_clk``, so no chain crosses a
+clock domain. ``scan_en`` shifts the chains and holds every clock gate
+open. Shift is timed at 100 MHz on both clocks, with 4 ns of each period
+given to the tester at every port. In run r14 chains 0, 2 and 5 hold 1,349
+flops, chains 1, 3, 4, 6 and 7 hold 1,350, and chain 8 holds 79, 10,876 in
+all. The scan flops of ASAP7 have only an inverted output, so each chain
+inverts its data at every flop.
 
 6. Hand-off views
 =================
@@ -82,7 +166,13 @@ built. ``make signoff`` builds the views again from its own final
 database, and the sign-off command compares every committed view with the
 new one (``[[rebuilt]]`` in ``signoff/eepp.toml``), so a committed view that
 no longer matches the layout fails the run. ``make views-commit`` copies a
-new build into ``views/``. The table below lists the views.
+new build into ``views/``.
+
+The views now in ``views/`` are those of run r12, on its outline of 184.896
+by 123.120 um with the feed pins from 51.948 um. They do not match the fixed
+outline of section 1. Run r14 built no views, so the SoC must not place the
+macro from the committed abstract until a run on the fixed outline has
+rebuilt and committed them. The table below lists the views.
 
 =========================  ========  ==================================================
 View                       In views  Content
@@ -92,9 +182,10 @@ View                       In views  Content
                                      straps
 ``eepp_pins.csv``          yes       pin order: edge, offset from the south-west corner,
                                      layer and centre of every signal pin
-``eepp_ss.lib``            yes       timing model at SS, one session for this corner alone
-``eepp_tt.lib``            yes       timing model at TT
-``eepp_ff.lib``            yes       timing model at FF
+``eepp_ss.lib``            yes       timing model at SS (0.63 V, 100 C), one session for
+                                     this corner alone
+``eepp_tt.lib``            yes       timing model at TT (0.70 V, 25 C)
+``eepp_ff.lib``            yes       timing model at FF (0.77 V, 0 C)
 ``eepp_ss_early.lib``      yes       early view of the SS model (below)
 ``eepp_tt_early.lib``      yes       early view of the TT model
 ``eepp_ff_early.lib``      yes       early view of the FF model
@@ -106,25 +197,37 @@ View                       In views  Content
 ``eepp.spef``              no        parasitics extracted from the routed layout
 =========================  ========  ==================================================
 
-The timing models carry no OCV. They are written with no driving cell on
-any port, because ``write_timing_model`` adds a port's driver to the arcs
-that start there, and the SoC times its own drivers. ``write_timing_model``
-gives each clocked output one clock-to-output arc per transition, taken
-from the late arrival, so a model alone reads hold at the abutted feed from
-the neighbour's late arrival. At SS that lies 7.1 to 23.9 ps after the
-early arrival on the final database of run r12. Each model therefore has an
-early view, the same Liberty with each clock-to-output delay table moved by
-the early arrival less the late one (``flow/scripts/views_early.tcl``). A
-timer reads the model for late and the early view for early delays::
+The timing models are written in the functional mode, with ``scan_en`` at 0,
+so they hold no shift paths. They carry no OCV, and the SoC applies its own.
+They are written with no driving cell on any port, because
+``write_timing_model`` adds a port's driver to the arcs that start there,
+and the SoC times its own drivers. ``write_timing_model`` gives each clocked
+output one clock-to-output arc per transition, taken from the late arrival,
+so a model alone reads hold at the abutted feed from the neighbour's late
+arrival. At SS that lies 7.1 to 23.9 ps after the early arrival on the final
+database of run r12. Each model therefore has an early view, the same
+Liberty with each clock-to-output delay table moved by the early arrival
+less the late one (``flow/scripts/views_early.tcl``). A timer reads the
+model for late and the early view for early delays::
 
    read_liberty -max eepp_ss.lib
    read_liberty -min eepp_ss_early.lib
 
+The register files have only a typical timing view, which serves every
+corner with a 10% derate. Every figure that rests on it is an estimate: the
+timing of the paths into and out of the register files at SS and FF, and
+their share of the IR drop and power, which uses the 2.0 and 3.0 mW given
+above. The arcs of the models start and end at flip-flops and pass through
+no register file.
+
 ``make pair-timing`` times two abutted copies with the committed models
 and early views, and compares them with flat timing of two copies of the
-built netlist with its parasitics. On the final database of run r12 they
-agree within 2.3 ps for setup and 1.7 ps for hold at SS, TT and FF.
+built netlist with its parasitics. Every boundary path must agree within
+15 ps and meet setup and hold at SS, TT and FF. On the final database of
+run r12 the largest differences were 2.3 ps for setup and 1.7 ps for hold
+over the three corners. The figure of each corner was not recorded for
+that run, and run r14 did not reach the comparison.
 
 The SDC views are the block's own constraints, read on the final database
-with its parasitics and written by ``write_sdc``; their port budgets follow
+with its parasitics and written by ``write_sdc``. Their port budgets follow
 the built tree of this database and are not the SoC's budgets.
