@@ -87,8 +87,8 @@ Reset          Effect
                their contents. An APB access in flight ends with PSLVERR
                unless the APB side had already seen the core's acknowledge,
                and every access ends at once with PSLVERR while the core is
-               in reset.
-               ``feed_out`` goes on, because the repeat register has no reset.
+               in reset. ``feed_out`` goes on, because the repeat register
+               has no reset.
 ``apb_rst_n``  An access in flight is abandoned, and stays performed if the
                core had performed it. ``apb_pready`` stays low while the reset
                lasts. The core's configuration and tables are not affected.
