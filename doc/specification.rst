@@ -630,25 +630,53 @@ below each register file is kept free of cells.
 
 The lane tables are ``pattern_fetch/g_lane[n].table_memory/register_file``
 and the delay buffer is ``backend/delay_buffer/buffer``. The table gives their
-places in run r12. The x positions depend only on the channel width and the
-site grid, and the y positions on the core top.
+places in run r14, read from its floorplan database. The x positions depend
+only on the channel width and the site grid, and the y positions on the core
+top.
 
 ============  =================  ======  ===================  ===================
 Instance      Macro              Orient  x (um)               y (um)
 ============  =================  ======  ===================  ===================
-lane 0        fakeregfile_32x46  MY      1.080 to 7.160       105.216 to 122.016
-lane 1        fakeregfile_32x46  MY      12.582 to 18.662     105.216 to 122.016
-lane 2        fakeregfile_32x46  MY      24.084 to 30.164     105.216 to 122.016
-lane 3        fakeregfile_32x46  MY      35.586 to 41.666     105.216 to 122.016
-delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     94.032 to 122.032
+lane 0        fakeregfile_32x46  MY      1.080 to 7.160       107.904 to 124.704
+lane 1        fakeregfile_32x46  MY      12.582 to 18.662     107.904 to 124.704
+lane 2        fakeregfile_32x46  MY      24.084 to 30.164     107.904 to 124.704
+lane 3        fakeregfile_32x46  MY      35.586 to 41.666     107.904 to 124.704
+delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     96.720 to 124.720
 ============  =================  ======  ===================  ===================
 
 The standard cells are placed by timing-driven global placement, with no
-region for any unit. In run r12, whose LMS unit still adapted from the
-forward path, the whitening unit and the pattern fetch lay under the lane
-tables, the correlators filled the centre and the north-east, the LMS unit
-lay in the south-west, the ranker in the south-east, the correction logic
-south of the centre, and the APB slave at the south centre beside its pins.
+region for any unit. The table gives the centre of each unit's placed cells
+(the mean of the cell centres) in run r14.
+
+====================  =======  ===============
+Unit                  Cells    Centre (um)
+====================  =======  ===============
+correlator bank       41,147   121.1, 79.5
+LMS                   18,054   66.1, 25.4
+whitening             14,380   36.9, 85.5
+ranker                9,393    169.4, 42.5
+LMS error             1,256    69.8, 72.8
+reconvolution         910      47.1, 81.2
+core registers        908      78.5, 20.3
+pattern fetch         498      32.8, 94.8
+correction            383      131.7, 29.5
+APB slave             202      90.0, 2.5
+====================  =======  ===============
+
+The whitening unit and the pattern fetch lie under the lane tables, and the
+correlator bank fills the centre and the north-east. The LMS unit, with the
+master table, lies in the south-west and south centre, and its error unit
+lies south-east of the delay buffer, whose word it reads. The ranker lies in
+the south-east and the APB slave at the south centre beside its pins. Run
+r13 had the LMS unit's centre at 65.8, 25.2 um and the error unit's at
+69.5, 72.6 um.
+
+The paths between the register files and the units that use them had
+558.6 ps or more of slack at placement in run r13 (ideal clocks at SS), so
+they do not decide where the LMS unit lies, and no unit is given a region.
+At the placement of run r14 the worst setup paths lay in the correlator bank
+(−24.1 ps) and the whitening unit (−15.3 ps), and the LMS unit met its
+paths with 1.8 ps to spare.
 
 13.3 Pins
 ---------
@@ -668,35 +696,35 @@ four tracks (0.192 um) apart:
   its last pin;
 - the pins of core chain *c* lie below the middle of eighth *c* of the die
   width, counted from 0 at the west. A pair that would fall within 2 um of
-  the central group is moved to 2 um outside it (none was in run r12).
+  the central group is moved to 2 um outside it (none was in run r14).
 
-The table gives the pin order of run r12 from its pin-order view
-(``eepp_pins.csv``). Offsets are pin centres from the south-west corner of
-the die, and they move with the outline until it is frozen.
+The table gives the pin order of run r14, read from its floorplan
+database. Offsets are pin centres from the south-west corner of the die.
+They follow from the outline, which is now fixed (section 13.1).
 
 =====  ==============================================  =====  =================
 Edge   Pins, in order of rising offset                 Layer  Offset (um)
 =====  ==============================================  =====  =================
-west   ``feed_in[0]`` to ``feed_in[40]``               M4     51.948 to 71.148
-east   ``feed_out[0]`` to ``feed_out[40]``             M4     51.948 to 71.148
+west   ``feed_in[0]`` to ``feed_in[40]``               M4     53.292 to 72.492
+east   ``feed_out[0]`` to ``feed_out[40]``             M4     53.292 to 72.492
 north  ``corr_valid``, ``corr_bits[0]`` to             M5     61.884 to 63.036
        ``corr_bits[3]``, ``corr_sos``, ``corr_eos``
-south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.532, 11.724
-south  ``scan_in[1]``, ``scan_out[1]``                 M5     34.668, 34.860
-south  ``scan_in[2]``, ``scan_out[2]``                 M5     57.756, 57.948
-south  ``scan_in[3]``, ``scan_out[3]``                 M5     80.892, 81.084
-south  ``scan_en``, ``rst_n``, ``clk``, ``apb_clk``,   M5     84.204 to 100.524
+south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.772, 11.964
+south  ``scan_in[1]``, ``scan_out[1]``                 M5     35.340, 35.532
+south  ``scan_in[2]``, ``scan_out[2]``                 M5     58.860, 59.052
+south  ``scan_in[3]``, ``scan_out[3]``                 M5     82.380, 82.572
+south  ``scan_en``, ``rst_n``, ``clk``, ``apb_clk``,   M5     85.932 to 102.252
        ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
        ``apb_pwrite``, ``apb_paddr[0]`` to
        ``apb_paddr[11]``, ``apb_pwdata[0]`` to
        ``apb_pwdata[31]``, ``apb_prdata[0]`` to
        ``apb_prdata[31]``, ``apb_pready``,
        ``apb_pslverr``
-south  ``scan_in[8]``, ``scan_out[8]``                 M5     100.908, 101.100
-south  ``scan_in[4]``, ``scan_out[4]``                 M5     103.980, 104.172
-south  ``scan_in[5]``, ``scan_out[5]``                 M5     127.116, 127.308
-south  ``scan_in[6]``, ``scan_out[6]``                 M5     150.204, 150.396
-south  ``scan_in[7]``, ``scan_out[7]``                 M5     173.340, 173.532
+south  ``scan_in[8]``, ``scan_out[8]``                 M5     102.636, 102.828
+south  ``scan_in[4]``, ``scan_out[4]``                 M5     105.948, 106.140
+south  ``scan_in[5]``, ``scan_out[5]``                 M5     129.468, 129.660
+south  ``scan_in[6]``, ``scan_out[6]``                 M5     153.036, 153.228
+south  ``scan_in[7]``, ``scan_out[7]``                 M5     176.604, 176.796
 =====  ==============================================  =====  =================
 
 Signals route on M2 to M7, and clock nets on M4 to M7 from the clock tree
@@ -762,12 +790,12 @@ Every gated register group is clocked through ``eepp_clock_gate``, an ICG
 cell with its test enable on ``scan_en`` (section 11). The RTL instantiates
 the LVT ICGx1, and the clock tree stage swaps every gate to the SLVT ICGx2,
 which has the same pins, because the gated branches are the deepest of the
-tree. Run r12 had 129 clock gates.
+tree. Run r14 had 136 clock gates.
 
 The tree builder builds the trees of both clocks from SLVT buffers (BUFx4 to
 BUFx16f, with BUFx16f at the root), with sinks clustered by 20 within 30 um
 and the wire sized for M5. Each clock gate is a sink of the tree above it
-and the root of a tree of its own. The clock tree stage then makes four
+and the root of a tree of its own. The clock tree stage then makes five
 changes:
 
 1. The register files, whose own tree from the tree builder arrived well
@@ -775,31 +803,55 @@ changes:
    from the same net as the nearest leaf buffer of their original clock.
 2. The free-running registers (feed, repeat and synchronizers), which the
    tree builder delays to the latest gated branch, have that delay chain
-   cut back until they sit at the mean arrival at SS. In run r12 the 275
-   free-running registers were 5.3 ps after the mean, and no buffer was
+   cut back until they sit at the mean arrival at SS. In run r14 the 281
+   free-running registers were 1.8 ps after the mean, and no buffer was
    removed.
 3. One BUFx8 at the ``clk`` pin drives the roots of the tree.
 4. A balance pass bypasses delay buffers above late register groups and
    adds a buffer above early ones, within a window from 30 ps below to
    12 ps above the median arrival at SS. The late end is held closer,
-   because it sets the insertion delay. In run r12 it made five bypasses
-   and added one buffer, and took the arrivals at SS from 253.9 to
-   307.0 ps to 256.4 to 302.2 ps with placement parasitics.
+   because it sets the insertion delay. In run r14 it made five bypasses
+   and added no buffer, and took the late arrivals at SS from 260.7 to
+   314.0 ps to 260.7 to 304.1 ps (median 292.3 ps) with placement
+   parasitics.
+5. The clock gates of the lane tables' read captures are moved up by two of
+   the tree builder's delay buffers. The captures launch the whitening
+   products, the longest stage of the forward path, and take their data
+   from the register files with over 500 ps to spare. The move clocks them
+   about 40 ps earlier. In run r14 the gates of lanes 0 and 1 moved
+   to one delay net and those of lanes 2 and 3 to another.
 
-The clock targets and the figures of run r12, on extracted parasitics, are
-given below in ps. The insertion delay is the latest late arrival, with
-derates, at any register of ``clk``. Skew and the port-register window are
-spreads of the arrivals midway between early and late, over all registers of
-``clk`` and over the registers that capture ``feed_in`` or launch
-``feed_out``.
+The ECO rounds give useful skew to registers whose incoming paths fail.
+A failing register whose outgoing paths have at least 45 ps to spare, and
+25 ps more for each buffer, gets one BUFx2 in front of its clock pin for
+every 15 ps that it misses by with the 10 ps repair margin, up to three.
+Port registers are never skewed, because the port budgets and the
+port-register window count from their clock. In the first ECO round of
+run r14 one register (``correlator_bank/high_r1[0][18]``, 0.9 ps short) got
+one buffer.
+
+The clock targets and the figures of run r14 are given below in ps. Run
+r14 stopped in the detailed routing of its first ECO round, so the figures
+are read on its routed database before the ECO, with the parasitics
+extracted from it. The ECO adds clock buffers only at the registers that it
+skews. The insertion delay is the latest late arrival, with derates, at any
+register of ``clk``. Skew and the port-register window are spreads of the
+arrivals midway between early and late, over all registers of ``clk`` and
+over the registers that capture ``feed_in`` or launch ``feed_out``.
 
 ====================  =====  ======  ======  ======
 Figure                Limit  SS      TT      FF
 ====================  =====  ======  ======  ======
-insertion delay       350    297.0   237.4   209.4
-skew                  80     41.5    37.7    37.7
-port-register window  40     23.2    22.3    22.6
+insertion delay       350    310.6   245.4   212.7
+skew                  80     60.6    48.7    43.0
+port-register window  40     42.5    36.9    34.5
 ====================  =====  ======  ======  ======
+
+The port-register window misses its limit at SS. Every port register but
+one lies from 5.8 to 20.8 ps after the mean arrival at SS. Bit 0 of the
+repeat register hangs on a trunk net of the free-running tree
+(``clknet_1_1_0_clk_regs``) instead of a leaf, and is clocked 21.7 ps
+before the mean.
 
 13.6 Timing budget
 ------------------
@@ -827,8 +879,8 @@ tree stage reads the constraints again once the tree is built. Before the
 tree the clocks are ideal, and the delays count from the clock edge itself.
 
 The macro's insertion delay up to the mean therefore lies outside both
-shares. On the final database of run r12 at SS it is 254.6 ps for ``clk``
-and 115.4 ps for ``apb_clk``. The SoC clock tree must count it as the
+shares. On the routed database of run r14 at SS it is 259.8 ps for ``clk``
+and 114.0 ps for ``apb_clk``. The SoC clock tree must count it as the
 latency behind the clock pin, so that the SoC's registers and the macro's
 mean register see the same edge. Between two abutted copies whose clock
 pins see the same edge it cancels.
@@ -836,10 +888,10 @@ pins see the same edge it cancels.
 Inside the macro, the arrival of a port register relative to the mean
 counts against its share. An input register clocked *d* ps before the mean,
 or an output register clocked *d* ps after it, has *d* ps less. On the same
-database at SS, the registers that capture ``feed_in`` lay from 14.3 ps
-before to 8.9 ps after the mean, those that launch ``feed_out`` from 14.3
-to 3.4 ps before it, and the ``corr_*`` output registers from 0.8 to 2.1 ps
-after it.
+database at SS, the registers that capture ``feed_in`` lay from 21.7 ps
+before to 20.8 ps after the mean, those that launch ``feed_out`` from 21.7
+ps before to 7.7 ps after it, and the ``corr_*`` output registers from 10.7
+to 11.1 ps after it.
 
 13.7 Scan chains
 ----------------
@@ -856,20 +908,20 @@ at the flop nearest its ``scan_in`` pin and ends at the flop nearest its
 ``scan_out`` pin, because the ports' functional budget leaves about 300 ps
 for the wire, and a BUFx2 sits at every scan pin.
 
-The chain lengths of run r12, read from the scan shift simulation of its
-final netlist, are as follows.
+The chain lengths of run r14, read from its placement report after
+stitching, are as follows.
 
 =======  ========  ======
 Chain    Clock     Flops
 =======  ========  ======
-0        clk       1,300
-1        clk       1,301
-2        clk       1,301
-3        clk       1,301
-4        clk       1,300
-5        clk       1,301
-6        clk       1,301
-7        clk       1,301
+0        clk       1,349
+1        clk       1,350
+2        clk       1,349
+3        clk       1,350
+4        clk       1,350
+5        clk       1,349
+6        clk       1,350
+7        clk       1,350
 8        apb_clk   79
-total              10,485
+total              10,876
 =======  ========  ======
