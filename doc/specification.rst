@@ -581,11 +581,11 @@ die width is 1.5 times the die height, rounded to a multiple of 1.728 um.
 That grid holds a whole number of sites and of M1, M3, M5 and M7 tracks, so
 abutted copies share one placement and routing grid.
 
-At RTL freeze the outline was fixed at the figures that these rules gave
-for the frozen netlist (run r13), and the floorplan script now holds them as
-fixed figures, so that a later netlist change cannot move the pins of
-abutted copies. The die area joins the locked limits as a goal. The table
-gives the figures of run r13.
+The outline is fixed at the figures that these rules gave for the netlist
+of run r13, which is the RTL to be frozen, and the floorplan script holds
+them as fixed figures, so that a later netlist change cannot move the pins
+of abutted copies. The die area joins the locked limits as a goal at RTL
+freeze. The table gives the figures of run r13.
 
 ======================  ==========================================  ==================
 Quantity                Rule                                        Run r13

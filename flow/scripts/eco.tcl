@@ -124,19 +124,58 @@ repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 global_connect
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+proc add_nets {changed inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set changed [$net getName] $net
     }
   }
+  return $changed
 }
-puts "Cells changed or added: nets to route again [dict size $changed]"
+
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  lappend changed_cells $inst
+}
+
+# The router stopped in run r14 (DRT-1231) on a pin of an unchanged flop
+# beside the new cells, whose old wire blocked the pin's access. The nets
+# of every cell within 1 um of a changed cell are routed again too.
+set bucket_size [ord::microns_to_dbu 5.0]
+set reach       [ord::microns_to_dbu 1.0]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend buckets [list [expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]] $inst
+}
+
+set changed {}
+set neighbours 0
+foreach inst $changed_cells {
+  set changed [add_nets $changed $inst]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
+    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
+      if {![dict exists $buckets [list $bx $by]]} continue
+      foreach other [dict get $buckets [list $bx $by]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
+            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+        set changed [add_nets $changed $other]
+        incr neighbours
+      }
+    }
+  }
+}
+puts "Cells changed or added: [llength $changed_cells], with their neighbours nets to route again [dict size $changed]"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

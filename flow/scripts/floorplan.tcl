@@ -42,10 +42,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is fixed at the figures that 54% utilization gave at RTL
-# freeze, so that a later netlist change cannot move the pins of abutted
-# copies. The core held 11,799.2 um2 of synthesized cells and 642.7 um2 of
-# macros (run r13). The die is 1.5 times as wide as it is tall with a margin
+# The outline is fixed at the figures that 54% utilization gave for the
+# netlist of run r13, so that a later netlist change cannot move the pins of
+# abutted copies. The core held 11,799.2 um2 of synthesized cells and
+# 642.7 um2 of macros. The die is 1.5 times as wide as it is tall with a margin
 # of four rows, its height a whole number of rows plus the margins and its
 # width a multiple of 1.728 um (specification, section 13.1).
 set site_width  0.054
