@@ -28,6 +28,7 @@ r10    6           clock tree  −18.4     −63.3       7.4       --        -- 
 r11    6           clock tree  0.5       0.0         7.4       --        --     --          SLVT gates, balance: SS spread 45.9 ps
 r12    6           GDS         3.4       0.0         4.3       0         0      12,433.9    SIGNOFF PASS; pair timing met
 r13    6           ECO         −11.9     −25.6       4.2       0         0      --          LMS from the buffer; launch skew fixes
+r14    6           ECO         −22.3     −129.5      0.5       0         0      --          stopped in ECO rerouting (DRT-1231)
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -55,3 +56,4 @@ Records:
 - ``r10_clock_balance.rst`` (runs r10 and r11)
 - ``r12_signoff.rst``
 - ``r13_adaptation.rst``
+- ``r14_closure_attempt.rst``
