@@ -5,18 +5,21 @@ of a perpendicular-recording read channel, hardened as an arrayable ASAP7
 macro for 1.125 GHz. It takes the detector's samples and hard decisions four
 positions per cycle, ranks the likely error events of each 64-position
 parity block, and flips the best single event or pair that clears the
-block's 2-bit parity syndrome. Its pattern tables adapt by LMS while it runs.
+block's 2-bit parity syndrome. Its pattern tables adapt by LMS on the
+corrected sequence while it runs.
 Four copies sit in the SoC, two abutted in a row per actuator: the feed
 enters on the west edge and is repeated on the east edge one cycle later,
 and corrected decisions leave on the north edge.
 
 ![Routed layout, coloured by unit](doc/images/routed.png)
 
-The picture shows the final database of run r12, coloured by unit
-(`make final` writes it with `flow/scripts/image.tcl`). The colours stand
-for the units below. The register files are the five plain blocks along
-the north edge, and the APB slave, the synchronizers and the top-level
-clock, port and hold buffers are left uncoloured.
+The picture shows the final database of run r13, the first layout of the
+current RTL, coloured by unit (`make final` writes it with
+`flow/scripts/image.tcl`). That database is not signed off: its ECO ended
+at −11.9 ps of setup at SS. The colours stand for the units below. The
+register files are the five plain blocks along the north edge, and the APB
+slave, the synchronizers and the top-level clock, port and hold buffers
+are left uncoloured.
 
 | Colour       | Unit                                              | Instance               |
 |--------------|---------------------------------------------------|------------------------|
@@ -29,65 +32,63 @@ clock, port and hold buffers are left uncoloured.
 | dark magenta | pattern index and lane table reads                | `pattern_fetch`        |
 | blue         | feed registers and sector framing                 | `feed`                 |
 
-The placed layout of the same run is in
-[doc/images/placed.png](doc/images/placed.png). It has the same colours,
-except that reconvolution is red and the core registers dark green.
+The placed layout of the same run, which run r14 repeated exactly, is in
+[doc/images/placed.png](doc/images/placed.png), with the same colours.
 
-The macro is **signed off**. Run r12 built the layout from a clean
-checkout of commit `98dd816` to GDS with the committed flow, and
-`make signoff` on it gave `SIGNOFF PASS eepp: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, record`, with the project's own checks
-(floorplan and scan, final clock and share checks, scan shift, four-state
-reset) passing. The first `make signoff` of run r12 gave SIGNOFF FAIL only
-on five pending rows under which nothing failed any more; the rows were
-removed and the second run, on the same build folder, reran the checks
-alone. The pair comparison (`make views pair-timing`) passes at every
-corner with the early timing views that the views stage now writes beside
-the models; with the models alone, hold at SS was 19.0 ps apart.
-The planned size is the one open target, and the only row of
-`signoff/pending`.
+The current design is **not signed off**. The LMS unit now trains on the
+corrected sequence from the delay buffer (specification, section 7.2),
+which added about 4,900 cells and fixed the outline at 188.352 x 125.820 um
+(section 13.1). Its closure run, r14, from a clean clone whose every stage ran
+with the scripts of commit `2a49253`, passed the bench, coverage, mutants and size checks, and stopped
+in the ECO stage's rerouting on a pin without access point (DRT-1231), so
+it has no final database. Its routed layout before the ECO read setup
+−22.3 ps at SS and a west and east port-register window of 42.5 ps at SS
+against 40 ps. Both stand in `signoff/pending`, and the causes and the
+fixes made since are in [runs/r14_closure_attempt.rst](runs/r14_closure_attempt.rst)
+and [runs/r13_adaptation.rst](runs/r13_adaptation.rst). RTL freeze is
+therefore not declared, and release 1.0 is not made.
+
+The earlier RTL, with adaptation from the forward path, was signed off in
+run r12 from a clean checkout of commit `98dd816`: `SIGNOFF PASS eepp: 29
+passed`, the project's own checks and the pair comparison passing
+([runs/r12_signoff.rst](runs/r12_signoff.rst)).
 
 ## Targets and results
 
 The table lists the targets of the specification against the measured
-results, with the run that gave each figure. Runs are described in
-[runs/](runs/index.rst), run r12 in
-[runs/r12_signoff.rst](runs/r12_signoff.rst). Figures come from
-`signoff run signoff/eepp.toml` and the project's checks on the final
-database of run r12, at eight threads.
+results of the current design, with the run that gave each figure. Runs are
+described in [runs/](runs/index.rst). Layout figures of the current design
+exist only up to the routed database before the ECO (runs r13 and r14), and
+the last column of the table says so.
 
-| Target                               | Limit                  | Measured                                  | Run   | Status |
+| Target                               | Limit                  | Measured, current design                  | Run   | Status |
 |--------------------------------------|------------------------|-------------------------------------------|-------|--------|
-| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r12 bench | met |
-| Block latency                        | at most 26 cycles      | 23                                        | r12 bench | met |
-| Bench runs, gate-level runs          | all pass               | 12 of 12 on RTL, 24 of 24 on both netlists | r12   | met    |
-| Coverage, lines / branches           | 90%                    | 99.7% / 99.0%                             | r12   | met    |
-| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r12   | met    |
-| Setup, SS / TT / FF                  | slack ≥ 0              | 3.4 / 81.8 / 121.1 ps (TNS 0)             | r12   | met    |
-| Hold, SS / TT / FF                   | slack ≥ 0              | 26.9 / 14.1 / 4.3 ps                      | r12   | met    |
-| Slew, capacitance, fanout            | Liberty and SDC limits | 0 pins over; worst slew 287.2 ps (320)    | r12   | met    |
-| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 297.0 / 237.4 / 209.4 ps                  | r12   | met    |
-| Clock skew, SS / TT / FF             | at most 80 ps          | 41.5 / 37.7 / 37.7 ps                     | r12   | met    |
-| West and east port registers         | within 40 ps           | 23.2 / 22.3 / 22.6 ps                     | r12   | met    |
-| SLVT share                           | at most 28%            | 18.5%                                     | r12   | met    |
-| Placed cells                         | about 50,000           | 85,894 (synthesis 85,494)                 | r12   | open   |
-| Outline                              | 1.5:1, 54% at floorplan | 184.896 x 123.120 um, 22,764 um2, 54.0% | r12   | met    |
-| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r12   | met    |
-| Routing                              | no marker, no open     | 0 markers, 0 opens, 0 shorts              | r12   | met    |
-| DRC, LVS                             | clean                  | 0 judged markers, LVS pass                | r12   | met    |
-| Static IR drop, VDD / VSS            | 2% per rail            | 0.79% / 0.86%                             | r12   | met    |
-| Crossings, structure, equivalence    | listed and proved      | pass                                      | r12   | met    |
-| Four-state reset (R7), scan shift    | no unknown; 9 chains   | 0 of 12,656 unknown; 9 chains, 10,485 flops | r12 | met    |
-| Pair timing against flat netlists    | within 15 ps           | setup within 2.3 ps, hold within 1.7 ps at SS, TT and FF | r12 | met |
+| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r14 bench | met |
+| Block latency                        | at most 26 cycles      | 23                                        | r14 bench | met |
+| Bench runs on RTL                    | all pass               | 16 of 16 items                            | r14   | met    |
+| Gate-level runs                      | all pass               | 12 of 13 items; the final netlist was not built | r14 | open |
+| Coverage, lines / branches           | 90%                    | 99.45% / 98.58%                           | r14   | met    |
+| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r14   | met    |
+| Setup at SS                          | slack ≥ 0              | −22.3 ps before the ECO (r13 after its ECO: −11.9 ps) | r14 | open |
+| Hold at FF                           | slack ≥ 0              | 0.5 ps before the ECO, 4.3 ps after its repair | r14 | open |
+| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 310.6 / 245.4 / 212.7 ps, routed, before the ECO | r14 | open |
+| Clock skew, SS / TT / FF             | at most 80 ps          | 60.6 / 48.7 / 43.0 ps, routed, before the ECO | r14 | open |
+| West and east port registers         | within 40 ps           | 42.5 / 36.9 / 34.5 ps, routed, before the ECO | r14 | missed |
+| SLVT share                           | at most 28%            | 14.4% after placement                     | r14   | open   |
+| Placed cells                         | about 89,000           | 89,043 after placement (synthesis 90,353) | r14   | met    |
+| Outline                              | 1.5:1, 54% at floorplan | 188.352 x 125.820 um, 23,698.4 um2, 54.0% | r13  | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r14   | met    |
+| Routing                              | no marker, no open     | 0 markers after detailed routing; ECO rerouting stopped | r14 | open |
+| DRC, LVS, IR drop, power, crossings, equivalence | as the sign-off command judges | not run: no final database | r14 | open |
+| Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown             | RTL, after r14 | met |
+| Scan shift                           | 9 chains               | not run: no final database (chains 8 x 1,349 to 1,350 and 79 flops after placement) | r14 | open |
+| Pair timing against flat netlists    | within 15 ps           | not run: no final database                | r14   | open   |
 
-The size is the open target. At `NUM_EVENTS` = 6, the lowest accepted
-value, synthesis gives 85,494 cells against the planned 44,000; the
-reasons are in [run r01](runs/r01_trial_synthesis.rst). The locked limits
-give `cells = 100000`, which their comment calls a ceiling of twice the
-planned 50,000, and the sign-off command reads it as the planned size
-(`80346 cells (at most 1.5e+05), buffers and ties aside; 100000 planned`).
-The target in this table stays the specification's, about 50,000 placed
-cells, and it is missed.
+The planned size was corrected from 50,000 to about 89,000 placed cells
+(specification, section 12), which runs r01, r03 and r13 measured:
+98,932 synthesized cells at `NUM_EVENTS` = 8 and 85,494 at 6 (runs r01 and
+r03), and 90,353 synthesized and 89,043 placed with adaptation from the
+delay buffer (run r13; run r14 repeated both).
 
 Known weaknesses, as the runs found them:
 
@@ -175,10 +176,11 @@ The sign-off command is
     make signoff
 
 It builds the layout to GDS (`make gds`: placement, clock tree, global and
-detailed routing, the ECO stage on the routed database, fillers and the
+detailed routing, two ECO rounds on the routed database, fillers and the
 final views), builds the hand-off views (`make views`), runs `signoff run
 signoff/eepp.toml --record` with every check in both modes and at every
-corner, and then the project's own checks, which `signoff` does not make:
+corner, and then the project's own checks, which `signoff` does not make.
+It fails when any step fails.
 
 | Target                  | Check                                                             |
 |-------------------------|-------------------------------------------------------------------|
@@ -197,12 +199,15 @@ in `signoff/pending` with their figures and causes.
 TT and FF with their early views, the SDC of each mode, the netlist and
 the SPEF. All but the netlist and the SPEF are also committed in `views/`,
 and the sign-off run compares them with the ones just built. `make
-views-commit` copies a new build there. The integration notes (section
+views-commit` copies a new build there. The committed views are still
+those of run r12, which do not match the fixed outline, so the next full
+run fails that comparison until its own views are committed. The integration notes (section
 Hand-off views) describe them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make
 views`, `make bench`, `make model`, `make vectors`, `make clean`. A stage
-runs again only when the content of its inputs changes. `THREADS` (default
+runs again only when the content of its inputs changes, so a fresh
+checkout reuses a build folder whose stages match it. `THREADS` (default
 8) sets the threads of every layout stage, and runs repeat exactly at a
 fixed count.
