@@ -14,7 +14,7 @@ The macro is placed four times, as two abutted copies in a row for each
 actuator. Every copy is placed unmirrored (R0), so that the feed enters on
 the west, the corrected outputs face the ECC decoder on the north, and the
 bit order matches across the abutment. The outline is 188.352 by 125.820 um
-and has been fixed since RTL freeze (specification, section 13.1). The die
+and is held fixed by the floorplan (specification, section 13.1). The die
 width is a multiple of 1.728 um, which holds whole numbers of placement
 sites and of M1, M3, M5 and M7 tracks, so abutted copies share one routing
 grid.
