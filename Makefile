@@ -2,11 +2,12 @@
 # Makefile : build, flow and sign-off targets for eepp
 # ============================================================================
 
-SHELL      := /bin/bash
-FLOW_HOME  ?= /opt/orfs/flow
-OPENROAD   ?= openroad
-PYTHON     ?= python3
-THREADS    ?= 8
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+THREADS      ?= 8
+SIGNOFF_JOBS ?= 4
 
 out := build/eepp
 
@@ -141,10 +142,10 @@ vectors:
 	for file in tests/cases/*.hex; do cmp $$file build/vectors/$$(basename $$file) || exit 1; done
 
 bench:
-	signoff run $(signoff_config) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-bench
+	signoff run $(signoff_config) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
 early: $(out)/3_place.odb
-	signoff run $(signoff_config) --early $(out)/3_place.odb -j 4 --out build/signoff-early
+	signoff run $(signoff_config) --early $(out)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
 # The checks build nothing, so that a fault planted in a database is read
 # as it is. A missing database fails them.

@@ -6,12 +6,13 @@
 
 # The database is read only, so it is not a prerequisite and make never
 # rebuilds the layout for this check.
-SCAN_ODB ?= $(out)/6_final.odb
+SCAN_ODB  ?= $(out)/6_final.odb
+SCAN_JOBS ?= 4
 
 scan_env := FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD)
 
 scan-sim:
-	$(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --build build/scan/shift
+	$(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --build build/scan/shift --jobs $(SCAN_JOBS)
 
 # The simulation must fail on a copy with one scan input reconnected.
 scan-sim-fault:
