@@ -108,8 +108,11 @@ $(out)/place.hash: $(out)/3_global.odb flow/scripts/scan_stitch.tcl $(stage_comm
 $(out)/3_place.odb: flow/scripts/scan_stitch.tcl $(out)/place.hash
 	$(openroad_stage)
 
+# The report's log is named apart from the stage's own.
 $(out)/3_place.rpt: flow/scripts/report.tcl $(out)/3_place.odb $(stage_common)
-	$(openroad_stage)
+	mkdir -p $(out)/logs
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(out)/logs/3_place_report.log $<
 
 # The picture needs the GUI, which stays open if its script fails.
 $(out)/placed.png: flow/scripts/image.tcl $(out)/3_place.odb
