@@ -2,7 +2,8 @@
 # taps.tcl : well taps and row end caps
 # ============================================================================
 
-source flow/scripts/load.tcl
+# Nothing here is timed, so the timing libraries are not read.
+set out build/eepp
 read_db $out/3_pdn.odb
 
 # Every cell must lie within 30 um of a tap along both of its wells. The
