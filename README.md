@@ -122,15 +122,21 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-test, compares the committed vectors with fresh
-ones, runs `signoff run signoff/eepp.toml --only
-lock,design,bench,mutants,coverage`, builds the layout through placement
-(`make place`), runs `signoff run --early` on the placed database, runs the
-floorplan and scan check and shows that it fails on a layout with one feed
-pin moved, runs the four-state reset simulation, and shifts patterns
-through every scan chain of the placed database. It ends with a line
-`N passed, N failed`. On this machine `.ci/run` on commit `52d8c6e`, with
-`THREADS=4`, took 42 minutes, 34 of them in synthesis and
-placement.
+ones, and runs `signoff run signoff/eepp.toml --only
+lock,design,bench,mutants,coverage` and the four-state reset simulation
+while it builds the layout through placement and scan stitching
+(`build/eepp/3_place.odb`, without the report and picture of `make
+place`). On the placed database it then runs four steps at once:
+`signoff run --early`, the floorplan and scan check, the same check on a
+layout with one feed pin moved, which must fail, and a shift of patterns
+through every scan chain. The steps share `CI_THREADS` cores, by default
+all of the machine's. The run ends with the result and time of each step
+and a line `N passed, N failed`. On this machine `.ci/run` on commit
+`8a0a57d`, with `CI_THREADS=6` beside other jobs, took 32 minutes, 28 of
+them in synthesis and placement. Most of the placement time is spent in
+the first timing-driven repair of global placement, which estimates the
+parasitics of the scan enable and scan input nets (over 10,000 pins each)
+again after every change to a scan flop.
 
 The sign-off command is
 
