@@ -2,11 +2,12 @@
 # Makefile : build, flow and sign-off targets for eepp
 # ============================================================================
 
-SHELL      := /bin/bash
-FLOW_HOME  ?= /opt/orfs/flow
-OPENROAD   ?= openroad
-PYTHON     ?= python3
-THREADS    ?= 8
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+THREADS      ?= 8
+SIGNOFF_JOBS ?= 4
 
 out := build/eepp
 
@@ -109,8 +110,11 @@ $(out)/place.hash: $(out)/3_global.odb flow/scripts/scan_stitch.tcl $(stage_comm
 $(out)/3_place.odb: $(out)/place.hash | flow/scripts/scan_stitch.tcl
 	$(openroad_stage)
 
+# The report's log is named apart from the stage's own.
 $(out)/3_place.rpt: flow/scripts/report.tcl $(out)/3_place.odb $(stage_common)
-	$(openroad_stage)
+	mkdir -p $(out)/logs
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  -log $(out)/logs/3_place_report.log $<
 
 # The picture needs the GUI, which stays open if its script fails.
 $(out)/placed.png: flow/scripts/image.tcl $(out)/3_place.odb
@@ -143,10 +147,10 @@ vectors:
 	for file in tests/cases/*.hex; do cmp $$file build/vectors/$$(basename $$file) || exit 1; done
 
 bench:
-	signoff run $(signoff_config) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff-bench
+	signoff run $(signoff_config) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
 early: $(out)/3_place.odb
-	signoff run $(signoff_config) --early $(out)/3_place.odb -j 4 --out build/signoff-early
+	signoff run $(signoff_config) --early $(out)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
 # The checks build nothing, so that a fault planted in a database is read
 # as it is. A missing database fails them.
