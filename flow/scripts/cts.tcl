@@ -241,6 +241,62 @@ if {[llength $chain] > 1} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers on trunk nets
+# ----------------------------------------------------------------------------
+
+# In run r14 the tree builder hung bit 0 of the repeat register on a trunk
+# net of the free-running tree, 21.7 ps before the mean, and the window of
+# the west and east port registers read 42.5 ps at SS. Every feed register
+# on a net that also drives tree buffers is moved to the nearest leaf.
+# The tree builder's dummy loads are buffers without a load, so a buffer
+# counts only when its output drives something.
+proc drives_buffers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set free_leaves {}
+foreach buffer [tree_buffers $net] {
+  set output [[$buffer findITerm Y] getNet]
+  if {$output ne "NULL" && ![drives_buffers $output] && [drives_sinks $buffer]} {
+    lappend free_leaves $buffer
+  }
+}
+
+foreach inst $free_running {
+  if {![string match feed/* [$inst getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {![drives_buffers [$clock_pin getNet]]} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  set best 1e18
+  foreach leaf $free_leaves {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq ""} {
+    error "no leaf of the free-running tree for [$inst getName]"
+  }
+  set leaf_net [[$nearest findITerm Y] getNet]
+  puts [format "Port register %s moved from trunk net %s to leaf %s, %.1f um away" \
+    [$inst getName] [[$clock_pin getNet] getName] [$leaf_net getName] [ord::dbu_to_microns $best]]
+  $clock_pin disconnect
+  $clock_pin connect $leaf_net
+}
+
+# ----------------------------------------------------------------------------
 # Clock port buffer
 # ----------------------------------------------------------------------------
 
