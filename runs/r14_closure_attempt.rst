@@ -96,9 +96,22 @@ The window misses at SS. Bit 0 of the repeat register hangs on a trunk net
 of the free-running tree (``clknet_1_1_0_clk_regs``) instead of a leaf, and
 arrives 21.7 ps before the mean, while every other port register lies 5.8
 to 20.8 ps after it. The ECO gives no port register a later clock, so the
-final database would have had the same window. The clock-tree stage must
-hang every port register on a leaf before the balance pass, which has not
-been done.
+final database would have had the same window. The clock-tree stage now
+moves every feed register that sits on a trunk net to the nearest leaf of
+the free-running tree (dummy loads of the tree builder, buffers without a
+load, do not make a net a trunk). The stage alone, run again on this
+run's placement at four threads, moved that one register 5.5 um to a leaf
+and read, on placement parasitics:
+
+.. code-block:: text
+
+   corner   west min   west max   east min   east max     window
+   ss          264.5      276.4      264.5      265.4       11.9
+   tt          207.5      220.1      207.5      208.4       12.6
+   ff          178.6      192.2      178.6      179.5       13.6
+
+Setup after the tree's repair read −39.1 ps at SS, as before. The routed
+window of this tree has not been measured.
 
 Not checked
 ===========
