@@ -795,7 +795,7 @@ tree. Run r14 had 136 clock gates.
 The tree builder builds the trees of both clocks from SLVT buffers (BUFx4 to
 BUFx16f, with BUFx16f at the root), with sinks clustered by 20 within 30 um
 and the wire sized for M5. Each clock gate is a sink of the tree above it
-and the root of a tree of its own. The clock tree stage then makes five
+and the root of a tree of its own. The clock tree stage then makes six
 changes:
 
 1. The register files, whose own tree from the tree builder arrived well
@@ -820,6 +820,9 @@ changes:
    from the register files with over 500 ps to spare. The move clocks them
    about 40 ps earlier. In run r14 the gates of lanes 0 and 1 moved
    to one delay net and those of lanes 2 and 3 to another.
+6. Every feed register that the tree builder hung on a trunk net of the
+   free-running tree, a net that also drives tree buffers, is moved to
+   the nearest leaf of that tree. This change followed run r14 (below).
 
 The ECO rounds give useful skew to registers whose incoming paths fail.
 A failing register whose outgoing paths have at least 45 ps to spare, and
@@ -851,7 +854,10 @@ The port-register window misses its limit at SS. Every port register but
 one lies from 5.8 to 20.8 ps after the mean arrival at SS. Bit 0 of the
 repeat register hangs on a trunk net of the free-running tree
 (``clknet_1_1_0_clk_regs``) instead of a leaf, and is clocked 21.7 ps
-before the mean.
+before the mean. Change 6 moves it to a leaf 5.5 um away. The clock tree
+stage of run r14's placement, run again with that change, read a window of
+11.9, 12.6 and 13.6 ps at SS, TT and FF on placement parasitics. No routed
+database has been built with it.
 
 13.6 Timing budget
 ------------------
