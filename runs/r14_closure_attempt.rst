@@ -49,8 +49,20 @@ The router stopped on a pin of a cell that the round had not touched:
 The flop was not among the changed cells. The likely cause, which was not
 confirmed on the database, is a new or moved cell beside it whose place
 left the pin's old route without access. The ECO stage now also routes
-again the nets of every cell within 1 um of a changed or added cell. That
-change has not yet been through a complete round.
+again the nets of every cell within 1 um of a changed or added cell. Run
+as round 1 on this run's routed database at eight threads, it changed or
+added 252 cells, routed 6,335 nets again and ended with 0 markers in five
+iterations, without a stop:
+
+.. code-block:: text
+
+   before: setup WNS at SS -22.3 ps, TNS -129.5 ps, hold WNS at FF 0.5 ps
+   after: setup WNS at SS -31.7 ps, TNS -62.6 ps, hold WNS at FF 3.2 ps
+
+The repair had reached about −2 ps on the routed wires, so rerouting that
+many nets took about 30 ps back, against 10.3 ps in run r13 with the
+changed cells' nets alone. The second round has not been run on it, and
+the reach of the rerouting is the next thing to narrow.
 
 Sign-off steps
 ==============
