@@ -172,7 +172,8 @@ through every scan chain. The steps share `CI_THREADS` cores, by default
 all of the machine's. The run ends with the result and time of each step
 and a line `N passed, N failed`. On this machine `.ci/run` on commit
 `8a0a57d`, with `CI_THREADS=6` beside other jobs, took 32 minutes, 28 of
-them in synthesis and placement. Most of the placement time is spent in
+them in synthesis and placement, and on commit `a662bec` with
+`CI_THREADS=14` it took 33 minutes (9 passed, 0 failed). Most of the placement time is spent in
 the first timing-driven repair of global placement, which estimates the
 parasitics of the scan enable and scan input nets (over 10,000 pins each)
 again after every change to a scan flop.
