@@ -37,3 +37,40 @@ reset-xcheck:
 	  echo "FAIL  reset-xcheck  control outputs unknown after reset, or the run did not finish"; exit 1; \
 	fi; \
 	echo "PASS  reset-xcheck  no control output unknown after reset"
+
+# ============================================================================
+# One bench run on the RTL, outside the sign-off command
+# ============================================================================
+
+# Builds the bench with Verilator as the sign-off bench does (--binary
+# --timing, assertions on) and runs one test. Verilator's own report lines
+# ("- ...") follow the bench's last line and are not read. It serves the fault that
+# shows the assertion coefficients_settled failing on a bad design.
+.PHONY: bench-run
+
+BENCH_DIR  ?= build/bench-run
+BENCH_TEST ?= workload
+
+bench_sources := tb/models/ICGx1_ASAP7_75t_L.sv \
+                 tb/models/fakeregfile_32x46.sv \
+                 tb/models/fakeregfile_64x64.sv \
+                 rtl/eepp_pkg.sv \
+                 $(filter-out rtl/eepp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+                 tb/eepp_apb_master.sv \
+                 tb/eepp_tb.sv
+
+bench-run:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)
+	@if ! command -v verilator > /dev/null; then echo "FAIL  bench-run  verilator not found"; exit 1; fi
+	@if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) \
+	      --top-module eepp_tb -Mdir $(BENCH_DIR)/obj $(bench_sources) > $(BENCH_DIR)/build.log 2>&1; then \
+	  tail -n 30 $(BENCH_DIR)/build.log; echo "FAIL  bench-run  build error"; exit 1; \
+	fi
+	@timeout 120 $(BENCH_DIR)/obj/Veepp_tb +test=$(BENCH_TEST) +period_ns=0.889 > $(BENCH_DIR)/sim.log 2>&1; \
+	status=$$?; \
+	tail -n 20 $(BENCH_DIR)/sim.log; \
+	if [ $$status -ne 0 ] || grep -q "Assertion failed\|%Error\|BENCH FAIL" $(BENCH_DIR)/sim.log \
+	   || [ "$$(grep -v '^- ' $(BENCH_DIR)/sim.log | tail -n 1)" != "BENCH PASS" ]; then \
+	  echo "FAIL  bench-run  test $(BENCH_TEST) (exit code $$status)"; exit 1; \
+	fi; \
+	echo "PASS  bench-run  test $(BENCH_TEST)"

@@ -110,6 +110,11 @@ says    = "FAIL  port_window"
 needs   = ["build/eepp/6_final.odb"]
 
 [[fault]]
+patch   = "tests/faults/coefficient_change.patch"
+command = "make bench-run BENCH_TEST=workload"
+says    = "coefficients_settled"
+
+[[fault]]
 patch   = "tests/faults/correction_gate_reset.patch"
 command = "make reset-xcheck"
 says    = "UNKNOWN corr_valid"

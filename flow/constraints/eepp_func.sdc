@@ -77,3 +77,20 @@ set_input_delay  {*}$bus  -min 0   [get_ports {scan_in[8]}]
 set_input_delay  {*}$bus  -max 578 [get_ports {scan_in[8]}]
 set_output_delay {*}$bus  -min 0   [get_ports {scan_out[8]}]
 set_output_delay {*}$bus  -max 578 [get_ports {scan_out[8]}]
+
+# ----------------------------------------------------------------------------
+# Correlator coefficients, clk
+# ----------------------------------------------------------------------------
+
+# The correlator bank's coefficients (the target copy tap0 to tap2 and the
+# autocorrelation terms) follow the target, which changes only while the
+# core is disabled and idle. The edge 10 products that read them capture
+# valid data only at an edge whose previous edge changed no coefficient:
+# the assertion coefficients_settled in the correlator bank checks this in
+# every bench run. Their paths into the products are therefore two-cycle
+# paths, with hold kept at the launch edge.
+set coefficient_registers [get_cells {correlator_bank/tap0* correlator_bank/tap1* correlator_bank/tap2* correlator_bank/autocorrelation*}]
+set coefficient_products  [get_cells {correlator_bank/tap_product* correlator_bank/partial_r* correlator_bank/high_r*}]
+set_multicycle_path -setup 2 -from $coefficient_registers -to $coefficient_products
+# Hold of the two-cycle paths above, at the launch edge
+set_multicycle_path -hold  1 -from $coefficient_registers -to $coefficient_products
