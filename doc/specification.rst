@@ -899,6 +899,24 @@ before to 20.8 ps after the mean, those that launch ``feed_out`` from 21.7
 ps before to 7.7 ps after it, and the ``corr_*`` output registers from 10.7
 to 11.1 ps after it.
 
+The only register-to-register exception is a two-cycle path. The
+correlator bank keeps a copy of the target (three taps) and the terms
+*R*\ :sub:`0` to *R*\ :sub:`2` of section 6.2 on the free clock. They
+change only in the few cycles after a target write, which is accepted only
+while the enable bit is clear and the macro is idle (section 8), so the edge 10
+products that multiply them never capture valid data at the edge after a
+change. Their paths into those products are timed as two-cycle setup
+paths, with hold at the launch edge. The RTL asserts the condition
+(``coefficients_settled`` in the correlator bank: whenever the edge 10
+clock gate is open for a valid token, no coefficient changed at the edge
+before), so every bench run checks it, and a planted fault that changes a
+tap while tokens flow makes the assertion fail. A capture that the core
+reset opens may take mixed coefficients; it is harmless, since every
+product register is written again at the first valid edge. On the routed
+database of run r14 these paths held the five worst setup endpoints, up
+to −22.3 ps at SS, with a single-cycle check; as two-cycle paths the
+worst setup endpoint there read −10.3 ps.
+
 13.7 Scan chains
 ----------------
 

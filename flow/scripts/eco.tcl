@@ -142,40 +142,11 @@ foreach inst [$block getInsts] {
   lappend changed_cells $inst
 }
 
-# The router stopped in run r14 (DRT-1231) on a pin of an unchanged flop
-# beside the new cells, whose old wire blocked the pin's access. The nets
-# of every cell within 1 um of a changed cell are routed again too.
-set bucket_size [ord::microns_to_dbu 5.0]
-set reach       [ord::microns_to_dbu 1.0]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend buckets [list [expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]] $inst
-}
-
 set changed {}
-set neighbours 0
 foreach inst $changed_cells {
   set changed [add_nets $changed $inst]
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set bx [expr {$x0 / $bucket_size - 1}]} {$bx <= $x1 / $bucket_size} {incr bx} {
-    for {set by [expr {$y0 / $bucket_size - 1}]} {$by <= $y1 / $bucket_size} {incr by} {
-      if {![dict exists $buckets [list $bx $by]]} continue
-      foreach other [dict get $buckets [list $bx $by]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 ||
-            [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-        set changed [add_nets $changed $other]
-        incr neighbours
-      }
-    }
-  }
 }
-puts "Cells changed or added: [llength $changed_cells], with their neighbours nets to route again [dict size $changed]"
+puts "Cells changed or added: [llength $changed_cells], their nets to route again: [dict size $changed]"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -190,9 +161,54 @@ if {[info exists ::env(DETAILED_ROUTE_END_ITER)] && $::env(DETAILED_ROUTE_END_IT
   set route_limit [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITER)]
 }
 
-detailed_route {*}$route_limit \
-  -output_drc           $out/${target}_drc.rpt \
-  -verbose 1
+# In run r14 the router stopped (DRT-1231) on the scan input of a flop
+# that the round had not touched, beside new cells: its old wire left the
+# pin without an access point. Routing the nets of every cell within 1 um
+# of a changed cell as well (6,335 nets) routed clean, but setup came out
+# 30 ps worse than the repair had left it. So only the changed cells' nets
+# are routed again, and a pin that the router reports without an access
+# point has the wires of its cell's nets taken up and routed again, up to
+# eight times. Any other error of the router stops the stage.
+# The error names only its code, so the router's messages are kept in a
+# file of their own and the pin is read from there.
+set attempts 0
+while {1} {
+  set route_log $out/${target}_route_$attempts.log
+  if {![catch {
+    tee -file $route_log [list detailed_route {*}$route_limit \
+      -output_drc $out/${target}_drc.rpt \
+      -verbose 1]
+  } message]} break
+  incr attempts
+  set stream [open $route_log]
+  set route_text [read $stream]
+  close $stream
+  if {$attempts > 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
+    error "detailed routing stopped: $message"
+  }
+  # The database keeps the escapes of bus indices in cell names, as the
+  # router prints them; a name without them is tried as well.
+  set separator [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed routing stopped on $pin_name, whose cell is not in the database"
+  }
+  puts "Pin $pin_name has no access point: the nets of [$inst getName] are routed again (retry $attempts)"
+  global_route -start_incremental
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+}
 
 if {![design_is_routed]} {
   error "nets are left unrouted"

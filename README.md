@@ -195,6 +195,7 @@ It fails when any step fails.
 | `make check-final`      | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics |
 | `make scan-sim`         | shift through all nine chains of the final netlist                |
 | `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
+| `make bench-run`        | one bench run on the RTL in Verilator with assertions on; its fault makes the assertion `coefficients_settled` of the two-cycle coefficient paths fail |
 | `make pair-timing`      | two abutted copies, committed timing models and their early views against flat netlists of the build |
 
 Each check has a deliberate fault beside it (`*-fault` targets and the
