@@ -341,7 +341,9 @@ clock_balance::run clk 30 12 4
 # sat behind three of the tree builder's delay buffers and launched 67 ps
 # after the products' registers captured. Their clock gates are moved up
 # by two of those buffers, so that they launch about 40 ps earlier and
-# stay inside the spread of the other registers.
+# stay inside the spread of the other registers. Where the balance has
+# already bypassed some of them, the gate moves up by those left (run r15
+# at first stopped here with only one left).
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -356,16 +358,16 @@ foreach inst [$block getInsts] {
   if {![string match pattern_fetch/*capture_gate/icg [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   set net [$iterm getNet]
-  for {set move 0} {$move < $capture_moves} {incr move} {
+  set moved 0
+  while {$moved < $capture_moves} {
     set driver [net_driver $net]
-    if {$driver eq {} || ![string match *delaybuf_* [$driver getName]]} {
-      error "capture gate [$inst getName] has no delay buffer to move above"
-    }
+    if {$driver eq {} || ![string match *delaybuf_* [$driver getName]]} break
     set net [[$driver findITerm A] getNet]
+    incr moved
   }
   $iterm disconnect
   $iterm connect $net
-  puts "Capture gate [$inst getName] moved to [$net getName]"
+  puts "Capture gate [$inst getName] moved up $moved delay buffers to [$net getName]"
 }
 
 # Delay buffers left without loads
