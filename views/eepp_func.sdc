@@ -18,382 +18,1758 @@ create_clock -name apb_clk -period 4000.0000 [get_ports {apb_clk}]
 set_clock_uncertainty -setup 27.0000 apb_clk
 set_clock_uncertainty -hold 8.0000 apb_clk
 set_propagated_clock [get_clocks {apb_clk}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[0]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[10]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[11]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[1]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[2]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[3]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[4]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[5]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[6]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[7]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[8]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_paddr[9]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_penable}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_psel}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[0]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[10]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[11]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[12]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[13]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[14]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[15]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[16]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[17]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[18]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[19]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[1]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[20]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[21]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[22]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[23]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[24]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[25]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[26]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[27]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[28]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[29]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[2]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[30]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[31]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[3]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[4]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[5]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[6]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[7]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[8]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwdata[9]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pwrite}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[0]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[10]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[10]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[11]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[11]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[12]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[12]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[13]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[13]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[14]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[14]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[15]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[15]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[16]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[16]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[17]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[17]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[18]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[18]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[19]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[19]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[1]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[20]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[20]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[21]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[21]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[22]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[22]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[23]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[23]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[24]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[24]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[25]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[25]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[26]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[26]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[27]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[27]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[28]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[28]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[29]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[29]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[2]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[30]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[30]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[31]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[31]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[32]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[32]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[33]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[33]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[34]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[34]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[35]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[35]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[36]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[36]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[37]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[37]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[38]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[38]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[39]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[39]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[3]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[40]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[40]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[4]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[5]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[6]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[7]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[8]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[9]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_in[9]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 578.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {scan_in[8]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[0]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[10]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[11]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[12]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[13]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[14]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[15]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[16]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[17]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[18]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[19]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[1]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[20]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[21]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[22]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[23]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[24]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[25]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[26]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[27]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[28]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[29]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[2]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[30]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[31]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[3]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[4]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[5]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[6]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[7]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[8]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_prdata[9]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pready}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {apb_pslverr}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[0]}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[1]}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[2]}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[3]}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_bits[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_eos}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_eos}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_sos}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_sos}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_valid}]
-set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {corr_valid}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[0]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[10]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[10]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[11]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[11]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[12]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[12]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[13]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[13]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[14]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[14]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[15]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[15]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[16]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[16]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[17]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[17]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[18]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[18]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[19]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[19]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[1]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[20]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[20]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[21]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[21]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[22]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[22]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[23]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[23]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[24]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[24]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[25]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[25]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[26]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[26]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[27]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[27]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[28]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[28]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[29]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[29]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[2]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[30]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[30]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[31]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[31]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[32]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[32]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[33]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[33]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[34]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[34]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[35]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[35]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[36]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[36]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[37]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[37]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[38]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[38]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[39]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[39]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[3]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[40]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[40]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[4]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[5]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[6]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[7]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[8]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[8]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[9]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {feed_out[9]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[15].value[1]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 578.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_slave/apb_prdata[30]$_SDFF_PP0_/CLK}] [get_ports {scan_out[8]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[0]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[10]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[11]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[1]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[2]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[3]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[4]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[5]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[6]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[8]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_paddr[9]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_penable}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_psel}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[10]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[11]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[12]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[13]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[14]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[15]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[16]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[17]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[18]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[19]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[20]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[21]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[22]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[23]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[24]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[25]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[26]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[27]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[28]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[29]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[2]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[30]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[31]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[3]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[4]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[5]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[6]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[8]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwdata[9]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pwrite}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[0]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[10]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[10]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[11]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[11]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[12]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[12]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[13]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[13]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[14]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[14]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[15]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[15]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[16]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[16]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[17]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[17]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[18]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[18]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[19]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[19]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[1]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[20]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[20]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[21]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[21]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[22]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[22]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[23]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[23]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[24]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[24]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[25]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[25]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[26]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[26]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[27]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[27]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[28]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[28]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[29]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[29]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[2]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[30]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[30]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[31]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[31]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[32]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[32]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[33]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[33]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[34]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[34]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[35]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[35]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[36]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[36]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[37]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[37]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[38]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[38]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[39]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[39]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[3]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[40]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[40]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[4]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[5]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[6]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[7]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[8]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[9]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_in[9]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 578.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {scan_in[8]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[0]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[10]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[11]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[12]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[13]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[14]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[15]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[16]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[17]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[18]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[19]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[1]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[20]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[21]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[22]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[23]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[24]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[25]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[26]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[27]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[28]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[29]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[2]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[30]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[31]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[3]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[4]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[5]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[6]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[7]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[8]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_prdata[9]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pready}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 1800.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {apb_pslverr}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[0]}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[1]}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[2]}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[3]}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_bits[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_eos}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_eos}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_sos}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_sos}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_valid}]
+set_output_delay 400.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {corr_valid}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[0]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[10]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[10]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[11]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[11]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[12]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[12]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[13]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[13]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[14]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[14]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[15]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[15]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[16]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[16]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[17]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[17]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[18]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[18]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[19]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[19]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[1]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[20]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[20]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[21]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[21]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[22]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[22]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[23]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[23]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[24]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[24]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[25]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[25]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[26]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[26]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[27]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[27]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[28]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[28]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[29]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[29]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[2]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[30]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[30]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[31]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[31]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[32]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[32]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[33]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[33]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[34]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[34]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[35]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[35]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[36]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[36]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[37]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[37]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[38]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[38]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[39]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[39]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[3]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[40]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[40]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[4]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[5]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[6]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[7]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[8]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[8]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[9]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {feed_out[9]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 578.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {lms/g_entry[9].value[43]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 578.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {apb_reset_sync/reset$_DFF_P_/CLK}] [get_ports {scan_out[8]}]
+set_multicycle_path -hold\
+    -from [list [get_cells {correlator_bank/autocorrelation0[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[12]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[5]$_DFF_P_}]]\
+    -to [list [get_cells {correlator_bank/high_r0[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][9]$_DFF_P_}]] 1
+set_multicycle_path -setup\
+    -from [list [get_cells {correlator_bank/autocorrelation0[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation0[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[12]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation1[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[10]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[11]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[6]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[7]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[8]$_DFF_P_}]\
+           [get_cells {correlator_bank/autocorrelation2[9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap0[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap1[5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap2[5]$_DFF_P_}]]\
+    -to [list [get_cells {correlator_bank/high_r0[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r0[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r1[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/high_r2[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r0[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r1[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/partial_r2[3][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[0][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[1][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[2][9]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][0]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][10]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][11]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][12]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][13]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][14]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][15]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][16]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][17]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][18]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][19]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][1]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][20]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][21]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][22]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][23]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][24]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][25]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][26]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][27]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][28]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][29]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][2]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][30]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][31]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][32]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][33]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][34]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][35]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][36]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][37]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][38]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][39]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][3]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][40]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][41]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][42]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][43]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][44]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][45]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][46]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][47]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][4]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][5]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][6]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][7]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][8]$_DFF_P_}]\
+           [get_cells {correlator_bank/tap_product[3][9]$_DFF_P_}]] 2
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {clk}]\
     -to [get_clocks {apb_clk}] 889.0000
