@@ -22,9 +22,9 @@ grid.
 The feed pins lie on M4, ten tracks (0.480 um) apart, with bit 0 lowest.
 ``feed_in`` on the west edge and ``feed_out`` on the east edge have
 identical offsets and bit order, from 53.292 um for bit 0 to 72.492 um for
-bit 40 above the south edge (run r14). ``feed_out[i]`` of the first copy
-therefore meets ``feed_in[i]`` of the second with no channel between them,
-and the SoC routes nothing across the abutment.
+bit 40 above the south edge (run r15, as in run r14). ``feed_out[i]`` of
+the first copy therefore meets ``feed_in[i]`` of the second with no
+channel between them, and the SoC routes nothing across the abutment.
 
 The abutted hop has almost no wire, so its hold at FF rests on the cells
 inside the two copies. The feed's minimum input and output delays are 0 ps
@@ -34,7 +34,7 @@ port-register window (section 2). The pair comparison (section 6) times
 the hop at SS, TT and FF.
 
 The corrected outputs ``corr_*`` leave on M5 on the north edge, from 61.884
-to 63.036 um east of the west edge (run r14). The clocks, the resets,
+to 63.036 um east of the west edge (run r15). The clocks, the resets,
 ``scan_en`` and the APB pins form one M5 group at the centre of the south
 edge, and the scan pins of the eight core chains are spread along the
 south edge, one pair in each eighth of its width. The specification
@@ -52,23 +52,23 @@ Every port budget counts from the mean clock arrival at the macro's
 registers (specification, section 13.6). The SoC clock tree must therefore
 count the macro's insertion delay up to that mean as the latency behind the
 ``clk`` and ``apb_clk`` pins. Between two abutted copies whose clock pins
-see the same edge it cancels. The table gives the figures of run r14 in ps.
-Run r14 stopped in its first ECO round, so they are read on its routed
-database before the ECO, with the parasitics extracted from it.
+see the same edge it cancels. The table gives the figures of run r15's
+final database in ps: the mean arrivals as the sign-off command read them,
+and the latest arrival and the window as ``make check-final`` read them,
+each with parasitics extracted from that database.
 
 ============================================  ======  ======  ======
 Figure                                        SS      TT      FF
 ============================================  ======  ======  ======
-``clk``, mean arrival at the registers        259.8   204.6   176.7
-``clk``, latest arrival (limit 350)           310.6   245.4   212.7
-``apb_clk``, mean arrival at the registers    114.0   85.6    71.2
-port-register window (limit 40)               42.5    36.9    34.5
+``clk``, mean arrival at the registers        260.7   206.3   178.9
+``clk``, latest arrival (limit 350)           315.8   255.1   225.5
+``apb_clk``, mean arrival at the registers    120.0   89.5    73.8
+port-register window (limit 40)               14.8    15.4    16.3
 ============================================  ======  ======  ======
 
 The port-register window is the spread of the clock arrivals at the
-registers that capture ``feed_in`` or launch ``feed_out``. In run r14 it
-misses its limit at SS, because one bit of the repeat register is clocked
-from a trunk of the tree (specification, section 13.5).
+registers that capture ``feed_in`` or launch ``feed_out``. At SS they lie
+from 1.1 to 15.9 ps after the mean arrival.
 
 The SoC must hold ``scan_en`` low in functional operation, in which the
 macro is timed with it at 0. In scan shift both clocks run at 100 MHz, and
@@ -125,22 +125,21 @@ the drop of the SoC grid above it add. The specification (section 13.4)
 holds the macro to 1.0%, and the SoC grid from the bumps to the M9 straps
 must stay within the other 1.0%.
 
-Run r14 reached no final database, so the figures below are those of run
-r12, whose netlist preceded the adaptation from the delay buffer and whose
-outline was 184.896 by 123.120 um.
-
 ==============================  =============================  =====
 Figure                          Value                          Run
 ==============================  =============================  =====
-static IR drop, VDD             0.79% (40% of the 2%)          r12
-static IR drop, VSS             0.86% (43% of the 2%)          r12
-power, workload                 56.8 mW                        r12
+static IR drop, VDD             0.81% (41% of the 2%)          r15
+static IR drop, VSS             0.89% (45% of the 2%)          r15
+power, workload                 58.0 mW                        r15
 ==============================  =============================  =====
 
 The drop is taken with ideal supplies at the M9 pin shapes. The power is
 the sign-off command's figure, from the activity of the testbench's workload
 run (back-to-back sectors at four positions a cycle, with APB accesses
-beside them) simulated on the final netlist with ``clk`` at 889 ps.
+beside them) simulated on the final netlist with ``clk`` at 889 ps. Of the
+58.0 mW, the sign-off command puts 37.9 mW in the register files, from the
+2.0 and 3.0 mW given above and their Liberty figures, 7.0 mW in the clock
+network and 1.1 mW in leakage at its power corner.
 
 5. Test
 =======
@@ -149,7 +148,7 @@ Full scan uses nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``
 and ``scan_in[8]`` to ``scan_out[8]`` on ``apb_clk``, so no chain crosses a
 clock domain. ``scan_en`` shifts the chains and holds every clock gate
 open. Shift is timed at 100 MHz on both clocks, with 4 ns of each period
-given to the tester at every port. In run r14 chains 0, 2 and 5 hold 1,349
+given to the tester at every port. In run r15 chains 0, 2 and 5 hold 1,349
 flops, chains 1, 3, 4, 6 and 7 hold 1,350, and chain 8 holds 79, 10,876 in
 all. The scan flops of ASAP7 have only an inverted output, so each chain
 inverts its data at every flop.
@@ -168,11 +167,8 @@ new one (``[[rebuilt]]`` in ``signoff/eepp.toml``), so a committed view that
 no longer matches the layout fails the run. ``make views-commit`` copies a
 new build into ``views/``.
 
-The views now in ``views/`` are those of run r12, on its outline of 184.896
-by 123.120 um with the feed pins from 51.948 um. They do not match the fixed
-outline of section 1. Run r14 built no views, so the SoC must not place the
-macro from the committed abstract until a run on the fixed outline has
-rebuilt and committed them. The table below lists the views.
+The views now in ``views/`` are those of run r15, on the fixed outline of
+section 1. The table below lists the views.
 
 =========================  ========  ==================================================
 View                       In views  Content
@@ -204,7 +200,7 @@ They are written with no driving cell on any port, because
 and the SoC times its own drivers. ``write_timing_model`` gives each clocked
 output one clock-to-output arc per transition, taken from the late arrival,
 so a model alone reads hold at the abutted feed from the neighbour's late
-arrival. At SS that lies 7.1 to 23.9 ps after the early arrival on the final
+arrival. At SS that lay 7.1 to 23.9 ps after the early arrival on the final
 database of run r12. Each model therefore has an early view, the same
 Liberty with each clock-to-output delay table moved by the early arrival
 less the late one (``flow/scripts/views_early.tcl``). A timer reads the
@@ -224,9 +220,22 @@ no register file.
 and early views, and compares them with flat timing of two copies of the
 built netlist with its parasitics. Every boundary path must agree within
 15 ps and meet setup and hold at SS, TT and FF. On the final database of
-run r12 the largest differences were 2.3 ps for setup and 1.7 ps for hold
-over the three corners. The figure of each corner was not recorded for
-that run, and run r14 did not reach the comparison.
+run r15 the largest differences (model minus flat, per path) were:
+
+======  ===============  ===============  ===========================
+Corner  Setup            Hold             Worst slack, setup / hold
+======  ===============  ===============  ===========================
+SS      +2.3 ps          −1.7 ps          425.4 / 132.0 ps (flat)
+TT      +1.5 ps          −1.2 ps          550.7 / 84.9 ps (flat)
+FF      +1.0 ps          −0.9 ps          622.4 / 53.0 ps (flat)
+======  ===============  ===============  ===========================
+
+The flat timing applies 5% OCV, as the block's own sign-off does. The
+comparison must also fail, at TT, on a typical model and on a typical
+early view whose arc from ``clk`` to ``feed_out[0]`` is made 40 ps late
+(``make pair-timing-fault``): the first must fail setup and the second
+hold on that bit. In run r15 they failed with −38.7 ps of setup
+difference and +39.1 ps of hold difference at ``feed[0]``.
 
 The SDC views are the block's own constraints, read on the final database
 with its parasitics and written by ``write_sdc``. Their port budgets follow

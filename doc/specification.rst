@@ -7,6 +7,10 @@
 EEPP error-event post-processor: macro specification
 =====================================================
 
+**RTL freeze.** The RTL is frozen at commit ``0aaef2f``, whose RTL run r15
+signed off. A later RTL change needs a reason from a report, a review or a
+failing test, and the outline stays at the figures of section 13.1.
+
 1. Design
 =========
 
@@ -560,7 +564,10 @@ because the correlator bank and the LMS unit's selections of 106-bit master
 entries are larger than first estimated. ``NUM_EVENTS`` is therefore 6, its
 lowest value, and the planned size is corrected to an estimate of about
 89,000 placed cells, which includes the adaptation from the delay buffer
-(section 7.2). The run records give the measured counts by unit.
+(section 7.2). Run r15, on the frozen RTL, measured 90,316 synthesized
+and 88,238 placed cells, and 91,110 in the final database with the clock
+tree and the hold and repair buffers. The run records give the measured
+counts by unit.
 
 13. Physical design
 ===================
@@ -582,25 +589,27 @@ That grid holds a whole number of sites and of M1, M3, M5 and M7 tracks, so
 abutted copies share one placement and routing grid.
 
 The outline is fixed at the figures that these rules gave for the netlist
-of run r13, which is the RTL to be frozen, and the floorplan script holds
-them as fixed figures, so that a later netlist change cannot move the pins
-of abutted copies. The die area joins the locked limits as a goal at RTL
-freeze. The table gives the figures of run r13.
+of run r13, and the floorplan script holds them as fixed figures, so that a
+later netlist change cannot move the pins of abutted copies. The netlist of
+the frozen RTL (run r15) gives the same figures: its cells take 11,829.5
+um2, *H* is 125.888 um, which rounds to the same 458 rows, and the core
+starts at 54.2%. The die area is to join the locked limits as a goal. The
+table gives the figures of runs r13 and r15.
 
-======================  ==========================================  ==================
-Quantity                Rule                                        Run r13
-======================  ==========================================  ==================
-cell area               synthesized standard cells                  11,799.2 um2
-macro area              four 32x46 and one 64x64 register file      642.7 um2
-core area *A*           (cells + macros) / 0.54                     23,040.6 um2
-*H* from the formula                                                125.737 um
-core height             *H* − 2 *m*, rounded to whole rows          123.660 um
-die height              core height + 2 *m*                         125.820 um
-die width               1.5 x die height, on the 1.728 um grid      188.352 um
-core width              die width − 2 *m*                           186.192 um
-die area                                                            23,698.4 um2
-utilization             (cells + macros) / core area                54.0%
-======================  ==========================================  ==================
+======================  ==========================================  ============  ============
+Quantity                Rule                                        Run r13       Run r15
+======================  ==========================================  ============  ============
+cell area               synthesized standard cells                  11,799.2 um2  11,829.5 um2
+macro area              four 32x46 and one 64x64 register file      642.7 um2     642.7 um2
+core area *A*           (cells + macros) / 0.54                     23,040.6 um2  23,096.7 um2
+*H* from the formula                                                125.737 um    125.888 um
+core height             *H* − 2 *m*, rounded to whole rows          123.660 um    123.660 um
+die height              core height + 2 *m*                         125.820 um    125.820 um
+die width               1.5 x die height, on the 1.728 um grid      188.352 um    188.352 um
+core width              die width − 2 *m*                           186.192 um    186.192 um
+die area                                                            23,698.4 um2  23,698.4 um2
+utilization             (cells + macros) / core area                54.0%         54.2%
+======================  ==========================================  ============  ============
 
 13.2 Macros
 -----------
@@ -778,8 +787,9 @@ Static IR drop must stay within 2% of the supply on each rail, with 2.0 mW
 for each lane table and 3.0 mW for the delay buffer. The drop of the macro,
 from its M9 straps to the cells, adds to the drop of the SoC grid from the
 bumps to those straps, so the 2% is shared between the two. The macro is
-held to 1.0% on each rail, and 1.0% is left to the SoC grid. Run r12 gave
-0.79% on VDD and 0.86% on VSS, with ideal supplies at the M9 pin shapes. The
+held to 1.0% on each rail, and 1.0% is left to the SoC grid. Run r15 gave
+0.81% on VDD and 0.89% on VSS (6.2 mV), with ideal supplies at the M9 pin
+shapes; run r12 had given 0.79% and 0.86%. The
 sign-off configuration checks the drop against the whole 2%, so the macro's
 share is read from its report.
 
@@ -803,41 +813,45 @@ changes:
    from the same net as the nearest leaf buffer of their original clock.
 2. The free-running registers (feed, repeat and synchronizers), which the
    tree builder delays to the latest gated branch, have that delay chain
-   cut back until they sit at the mean arrival at SS. In run r14 the 281
-   free-running registers were 1.8 ps after the mean, and no buffer was
+   cut back until they sit at the mean arrival at SS. In run r15 the 281
+   free-running registers were 3.4 ps after the mean, and no buffer was
    removed.
 3. One BUFx8 at the ``clk`` pin drives the roots of the tree.
 4. A balance pass bypasses delay buffers above late register groups and
    adds a buffer above early ones, within a window from 30 ps below to
    12 ps above the median arrival at SS. The late end is held closer,
-   because it sets the insertion delay. In run r14 it made five bypasses
-   and added no buffer, and took the late arrivals at SS from 260.7 to
-   314.0 ps to 260.7 to 304.1 ps (median 292.3 ps) with placement
-   parasitics.
+   because it sets the insertion delay. In run r15 it ran four rounds,
+   made 19 bypasses and added one buffer, and took the late arrivals at
+   SS from 258.0 to 324.6 ps to 262.5 to 323.9 ps (median 288.6 ps) with
+   placement parasitics. A bypass hangs its loads on the net above and
+   slows the siblings there, so the rounds do not always converge; a
+   variant that only delays early groups balanced better but cost 27 ps
+   of setup (run r15's record).
 5. The clock gates of the lane tables' read captures are moved up by two of
    the tree builder's delay buffers. The captures launch the whitening
    products, the longest stage of the forward path, and take their data
    from the register files with over 500 ps to spare. The move clocks them
-   about 40 ps earlier. In run r14 the gates of lanes 0 and 1 moved
-   to one delay net and those of lanes 2 and 3 to another.
+   about 40 ps earlier. A gate moves up by as many of the two as there
+   are: in run r14 the gates of lanes 0 and 1 moved to one delay net and
+   those of lanes 2 and 3 to another, and in run r15 the tree builder had
+   put none above them, so they stayed on their leaf.
 6. Every feed register that the tree builder hung on a trunk net of the
    free-running tree, a net that also drives tree buffers, is moved to
-   the nearest leaf of that tree. This change followed run r14 (below).
+   the nearest leaf of that tree. In run r14 bit 0 of the repeat register
+   hung on such a net and the window read 42.5 ps at SS; in run r15 no
+   feed register did.
 
 The ECO rounds give useful skew to registers whose incoming paths fail.
 A failing register whose outgoing paths have at least 45 ps to spare, and
 25 ps more for each buffer, gets one BUFx2 in front of its clock pin for
 every 15 ps that it misses by with the 10 ps repair margin, up to three.
 Port registers are never skewed, because the port budgets and the
-port-register window count from their clock. In the first ECO round of
-run r14 one register (``correlator_bank/high_r1[0][18]``, 0.9 ps short) got
-one buffer.
+port-register window count from their clock. In run r15 no register
+failed once repair had sized the paths, so none was skewed.
 
-The clock targets and the figures of run r14 are given below in ps. Run
-r14 stopped in the detailed routing of its first ECO round, so the figures
-are read on its routed database before the ECO, with the parasitics
-extracted from it. The ECO adds clock buffers only at the registers that it
-skews. The insertion delay is the latest late arrival, with derates, at any
+The clock targets and the figures of run r15's final database are given
+below in ps, read by ``make check-final`` with parasitics extracted from
+it. The insertion delay is the latest late arrival, with derates, at any
 register of ``clk``. Skew and the port-register window are spreads of the
 arrivals midway between early and late, over all registers of ``clk`` and
 over the registers that capture ``feed_in`` or launch ``feed_out``.
@@ -845,19 +859,14 @@ over the registers that capture ``feed_in`` or launch ``feed_out``.
 ====================  =====  ======  ======  ======
 Figure                Limit  SS      TT      FF
 ====================  =====  ======  ======  ======
-insertion delay       350    310.6   245.4   212.7
-skew                  80     60.6    48.7    43.0
-port-register window  40     42.5    36.9    34.5
+insertion delay       350    315.8   255.1   225.5
+skew                  80     56.9    52.5    51.8
+port-register window  40     14.8    15.4    16.3
 ====================  =====  ======  ======  ======
 
-The port-register window misses its limit at SS. Every port register but
-one lies from 5.8 to 20.8 ps after the mean arrival at SS. Bit 0 of the
-repeat register hangs on a trunk net of the free-running tree
-(``clknet_1_1_0_clk_regs``) instead of a leaf, and is clocked 21.7 ps
-before the mean. Change 6 moves it to a leaf 5.5 um away. The clock tree
-stage of run r14's placement, run again with that change, read a window of
-11.9, 12.6 and 13.6 ps at SS, TT and FF on placement parasitics. No routed
-database has been built with it.
+At SS the registers of ``clk`` arrive from 233.3 to 290.1 ps midway, and
+the 82 port registers from 261.8 to 276.6 ps. The slowest clock-pin slew
+that the sign-off command read is 59.0 ps, against its limit of 60 ps.
 
 13.6 Timing budget
 ------------------
@@ -885,8 +894,8 @@ tree stage reads the constraints again once the tree is built. Before the
 tree the clocks are ideal, and the delays count from the clock edge itself.
 
 The macro's insertion delay up to the mean therefore lies outside both
-shares. On the routed database of run r14 at SS it is 259.8 ps for ``clk``
-and 114.0 ps for ``apb_clk``. The SoC clock tree must count it as the
+shares. On the final database of run r15 at SS it is 260.7 ps for ``clk``
+and 120.0 ps for ``apb_clk``. The SoC clock tree must count it as the
 latency behind the clock pin, so that the SoC's registers and the macro's
 mean register see the same edge. Between two abutted copies whose clock
 pins see the same edge it cancels.
@@ -894,10 +903,8 @@ pins see the same edge it cancels.
 Inside the macro, the arrival of a port register relative to the mean
 counts against its share. An input register clocked *d* ps before the mean,
 or an output register clocked *d* ps after it, has *d* ps less. On the same
-database at SS, the registers that capture ``feed_in`` lay from 21.7 ps
-before to 20.8 ps after the mean, those that launch ``feed_out`` from 21.7
-ps before to 7.7 ps after it, and the ``corr_*`` output registers from 10.7
-to 11.1 ps after it.
+database at SS, the registers that capture ``feed_in`` or launch
+``feed_out`` lay from 1.1 to 15.9 ps after the mean.
 
 The only register-to-register exception is a two-cycle path. The
 correlator bank keeps a copy of the target (three taps) and the terms
@@ -915,7 +922,7 @@ reset opens may take mixed coefficients; it is harmless, since every
 product register is written again at the first valid edge. On the routed
 database of run r14 these paths held the five worst setup endpoints, up
 to −22.3 ps at SS, with a single-cycle check; as two-cycle paths the
-worst setup endpoint there read −10.3 ps.
+worst setup endpoint there read −10.3 ps. Run r15 closed with them.
 
 13.7 Scan chains
 ----------------

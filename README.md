@@ -13,13 +13,11 @@ and corrected decisions leave on the north edge.
 
 ![Routed layout, coloured by unit](doc/images/routed.png)
 
-The picture shows the final database of run r13, the first layout of the
-current RTL, coloured by unit (`make final` writes it with
-`flow/scripts/image.tcl`). That database is not signed off: its ECO ended
-at −11.9 ps of setup at SS. The colours stand for the units below. The
-register files are the five plain blocks along the north edge, and the APB
-slave, the synchronizers and the top-level clock, port and hold buffers
-are left uncoloured.
+The picture shows the signed-off final database of run r15, coloured by
+unit (`make final` writes it with `flow/scripts/image.tcl`). The colours
+stand for the units below. The register files are the five plain blocks
+along the north edge, and the APB slave, the synchronizers and the
+top-level clock, port and hold buffers are left uncoloured.
 
 | Colour       | Unit                                              | Instance               |
 |--------------|---------------------------------------------------|------------------------|
@@ -32,63 +30,73 @@ are left uncoloured.
 | dark magenta | pattern index and lane table reads                | `pattern_fetch`        |
 | blue         | feed registers and sector framing                 | `feed`                 |
 
-The placed layout of the same run, which run r14 repeated exactly, is in
+The placed layout of the same run is in
 [doc/images/placed.png](doc/images/placed.png), with the same colours.
 
-The current design is **not signed off**. The LMS unit now trains on the
-corrected sequence from the delay buffer (specification, section 7.2),
-which added about 4,900 cells and fixed the outline at 188.352 x 125.820 um
-(section 13.1). Its closure run, r14, from a clean clone whose every stage ran
-with the scripts of commit `2a49253`, passed the bench, coverage, mutants and size checks, and stopped
-in the ECO stage's rerouting on a pin without access point (DRT-1231), so
-it has no final database. Its routed layout before the ECO read setup
-−22.3 ps at SS and a west and east port-register window of 42.5 ps at SS
-against 40 ps. Both stand in `signoff/pending`, and the causes and the
-fixes made since are in [runs/r14_closure_attempt.rst](runs/r14_closure_attempt.rst)
-and [runs/r13_adaptation.rst](runs/r13_adaptation.rst). RTL freeze is
-therefore not declared, and release 1.0 is not made.
+The design is **signed off**. Run r15 built it from a clean clone into an
+empty build folder with `make signoff` (the stages from placement on
+with the scripts of commit `46d7d3a`, the sign-off steps at commit
+`e0f776e`): `SIGNOFF PASS eepp: 30 passed; not applicable: frozen,
+antenna, levels, record`, and the project's own checks, the pair
+comparison and its fault run passed in the same build
+([runs/r15_closure.rst](runs/r15_closure.rst)). Nothing stands open in a
+pending list. The figures below come from run r15 unless a row names
+another run.
+
+**RTL freeze** is declared at commit `0aaef2f`: the RTL that run r15 signed
+off is that of `0aaef2f`, and the outline is fixed at the figures that
+54% starting utilization gives for it (specification, sections 12 and
+13.1). A later RTL change needs a reason from a report, a review or a
+failing test.
+
+Release 1.0 is not made. The release needs the frozen outline as a
+`die_area_um2` goal in the locked limits (188.352 x 125.820 um, 23,698.4
+um2), and the locked limits hold no such goal yet.
 
 The earlier RTL, with adaptation from the forward path, was signed off in
-run r12 from a clean checkout of commit `98dd816`: `SIGNOFF PASS eepp: 29
-passed`, the project's own checks and the pair comparison passing
+run r12 from a clean checkout of commit `98dd816`
 ([runs/r12_signoff.rst](runs/r12_signoff.rst)).
 
 ## Targets and results
 
 The table lists the targets of the specification against the measured
 results of the current design, with the run that gave each figure. Runs are
-described in [runs/](runs/index.rst). Layout figures of the current design
-exist only up to the routed database before the ECO (runs r13 and r14), and
-the last column of the table says so.
+described in [runs/](runs/index.rst). Timing is the sign-off command's, on
+the final database with extracted parasitics and propagated clocks; clock
+figures are those of `make check-final` on the same database.
 
 | Target                               | Limit                  | Measured, current design                  | Run   | Status |
 |--------------------------------------|------------------------|-------------------------------------------|-------|--------|
-| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r14 bench | met |
-| Block latency                        | at most 26 cycles      | 23                                        | r14 bench | met |
-| Bench runs on RTL                    | all pass               | 16 of 16 items                            | r14   | met    |
-| Gate-level runs                      | all pass               | 12 of 13 items; the final netlist was not built | r14 | open |
-| Coverage, lines / branches           | 90%                    | 99.45% / 98.58%                           | r14   | met    |
-| Mutants, all modules / control       | 85% / 70%              | 100% / 95%                                | r14   | met    |
-| Setup at SS                          | slack ≥ 0              | −22.3 ps before the ECO (r13 after its ECO: −11.9 ps) | r14 | open |
-| Hold at FF                           | slack ≥ 0              | 0.5 ps before the ECO, 4.3 ps after its repair | r14 | open |
-| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 310.6 / 245.4 / 212.7 ps, routed, before the ECO | r14 | open |
-| Clock skew, SS / TT / FF             | at most 80 ps          | 60.6 / 48.7 / 43.0 ps, routed, before the ECO | r14 | open |
-| West and east port registers         | within 40 ps           | 42.5 / 36.9 / 34.5 ps, routed, before the ECO | r14 | missed |
-| SLVT share                           | at most 28%            | 14.4% after placement                     | r14   | open   |
-| Placed cells                         | about 89,000           | 89,043 after placement (synthesis 90,353) | r14   | met    |
-| Outline                              | 1.5:1, 54% at floorplan | 188.352 x 125.820 um, 23,698.4 um2, 54.0% | r13  | met    |
-| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r14   | met    |
-| Routing                              | no marker, no open     | 0 markers after detailed routing; ECO rerouting stopped | r14 | open |
-| DRC, LVS, IR drop, power, crossings, equivalence | as the sign-off command judges | not run: no final database | r14 | open |
-| Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown             | RTL, after r14 | met |
-| Scan shift                           | 9 chains               | not run: no final database (chains 8 x 1,349 to 1,350 and 79 flops after placement) | r14 | open |
-| Pair timing against flat netlists    | within 15 ps           | not run: no final database                | r14   | open   |
+| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r15 bench | met |
+| Block latency                        | at most 26 cycles      | 23                                        | r15 bench | met |
+| Bench runs on RTL                    | all pass               | 16 of 16 items                            | r15   | met    |
+| Gate-level runs                      | all pass               | 24 of 24 items (synthesis and final netlists) | r15 | met |
+| Coverage, lines / branches           | 90%                    | 99.46% / 98.60%                           | r15   | met    |
+| Mutants, all modules / control       | 85% / 70%              | 100% / 95% (survivor 98, below)           | r15   | met    |
+| Setup, SS / TT / FF                  | slack ≥ 0              | 10.0 / 84.3 / 121.4 ps                    | r15   | met    |
+| Hold, SS / TT / FF                   | slack ≥ 0              | 25.5 / 14.0 / 4.3 ps                      | r15   | met    |
+| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 315.8 / 255.1 / 225.5 ps                  | r15   | met    |
+| Clock skew, SS / TT / FF             | at most 80 ps          | 56.9 / 52.5 / 51.8 ps                     | r15   | met    |
+| West and east port registers         | within 40 ps           | 14.8 / 15.4 / 16.3 ps                     | r15   | met    |
+| SLVT share                           | at most 28%            | 17.8% of the final cells                  | r15   | met    |
+| Placed cells                         | about 89,000           | 88,238 after placement, 91,110 final (synthesis 90,316) | r15 | met |
+| Outline                              | 1.5:1, 54% at floorplan | 188.352 x 125.820 um, 23,698.4 um2, 54.2% | r15  | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r15   | met    |
+| Routing, DRC, LVS                    | no marker, no open     | 0 router markers; drc and lvs pass        | r15   | met    |
+| Static IR drop, VDD / VSS            | 1.0% each of the 2%    | 0.81% / 0.89%                             | r15   | met    |
+| Power, workload                      | no limit               | 58.0 mW                                   | r15   | reported |
+| Crossings, equivalence, exceptions   | as the sign-off command judges | pass                              | r15   | met    |
+| Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown             | r15   | met    |
+| Scan shift                           | 9 chains               | 8 x 1,349 to 1,350 and 79 flops, all pass | r15   | met    |
+| Pair timing against flat netlists    | within 15 ps           | largest 2.3 ps setup, 1.7 ps hold (SS); 41 paths a corner pass | r15   | met    |
 
 The planned size was corrected from 50,000 to about 89,000 placed cells
-(specification, section 12), which runs r01, r03 and r13 measured:
+(specification, section 12), which runs r01, r03, r13 and r15 measured:
 98,932 synthesized cells at `NUM_EVENTS` = 8 and 85,494 at 6 (runs r01 and
-r03), and 90,353 synthesized and 89,043 placed with adaptation from the
-delay buffer (run r13; run r14 repeated both).
+r03), and 90,316 synthesized and 88,238 placed with adaptation from the
+delay buffer (run r15; run r13 read 90,353 and 89,043 before the
+coefficients' assertion). The final count adds the clock tree and the hold
+and repair buffers.
 
 Known weaknesses, as the runs found them:
 
@@ -172,8 +180,10 @@ through every scan chain. The steps share `CI_THREADS` cores, by default
 all of the machine's. The run ends with the result and time of each step
 and a line `N passed, N failed`. On this machine `.ci/run` on commit
 `8a0a57d`, with `CI_THREADS=6` beside other jobs, took 32 minutes, 28 of
-them in synthesis and placement, and on commit `a662bec` with
-`CI_THREADS=14` it took 33 minutes (9 passed, 0 failed). Most of the placement time is spent in
+them in synthesis and placement, on commit `a662bec` with
+`CI_THREADS=14` it took 33 minutes, and on commit `46d7d3a` with
+`CI_THREADS=6` beside an eight-thread layout run it took 34 minutes (9
+passed, 0 failed each time). Most of the placement time is spent in
 the first timing-driven repair of global placement, which estimates the
 parasitics of the scan enable and scan input nets (over 10,000 pins each)
 again after every change to a scan flop.
@@ -199,18 +209,18 @@ It fails when any step fails.
 | `make pair-timing`      | two abutted copies, committed timing models and their early views against flat netlists of the build |
 
 Each check has a deliberate fault beside it (`*-fault` targets and the
-`[[fault]]` entries of `signoff/eepp.toml`). Items that are not met stand
-in `signoff/pending` with their figures and causes.
+`[[fault]]` entries of `signoff/eepp.toml`). An item that is not met
+stands in `signoff/pending` with its figures and cause; none stands there
+now.
 
 `make views` writes the hand-off views from the final database into
 `build/views`: the abstract LEF, the pin order, the Liberty models at SS,
 TT and FF with their early views, the SDC of each mode, the netlist and
 the SPEF. All but the netlist and the SPEF are also committed in `views/`,
 and the sign-off run compares them with the ones just built. `make
-views-commit` copies a new build there. The committed views are still
-those of run r12, which do not match the fixed outline, so the next full
-run fails that comparison until its own views are committed. The integration notes (section
-Hand-off views) describe them.
+views-commit` copies a new build there. The committed views are those
+of run r15. The integration notes (section Hand-off views) describe
+them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make
