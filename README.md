@@ -34,10 +34,12 @@ The placed layout of the same run is in
 [doc/images/placed.png](doc/images/placed.png), with the same colours.
 
 The design is **signed off**. Run r15 built it from a clean clone into an
-empty build folder with `make signoff` (the stages from placement on
-with the scripts of commit `46d7d3a`, the sign-off steps at commit
-`e0f776e`): `SIGNOFF PASS eepp: 30 passed; not applicable: frozen,
-antenna, levels, record`, and the project's own checks, the pair
+empty build folder with `make signoff`: synthesis and placement at commit
+`0aaef2f`, the clock tree to the views with the scripts of commit
+`46d7d3a`, which changed only clock-tree and ECO scripts and documents,
+and the sign-off steps at commit `e0f776e`, which added the views. The
+sign-off command gave `SIGNOFF PASS eepp: 30 passed; not applicable:
+frozen, antenna, levels, record`, and the project's own checks, the pair
 comparison and its fault run passed in the same build
 ([runs/r15_closure.rst](runs/r15_closure.rst)). Nothing stands open in a
 pending list. The figures below come from run r15 unless a row names
@@ -129,6 +131,15 @@ Known weaknesses, as the runs found them:
   `eepp_correlator_bank` and `eepp_correlator`, and not proved by a tool.
   With the bench of commit `9f45712` the control figure is 95% against
   70%, and every other drawn mutant is caught.
+- The two-cycle paths from the correlator coefficients rest on the RTL
+  assertion `coefficients_settled`, which every bench run checks; no
+  formal proof was run. The argument beside it is in the specification,
+  section 13.6.
+- The clock balance pass does not always converge: in run r15 it ran four
+  rounds and ended at 262.5 to 323.9 ps on placement parasitics, because a
+  bypass slows the siblings on the net above it. The routed skew (56.9 ps
+  at SS) met its limit, but another placement may need another round or a
+  better rule (runs/r15_closure.rst).
 - The register files have a typical Liberty view only, so every path that
   touches them is an estimate at SS and FF, derated by 10% instead of 5%.
 - Static IR drop is computed with ideal supplies at the M9 pin shapes.
