@@ -51,7 +51,9 @@ off is that of `0aaef2f`, and the outline is fixed at the figures that
 13.1). A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Release 1.0 is not made. The release needs the frozen outline as a
+Release 1.0 is not made. The release bars passed on the same build
+(`signoff run signoff/eepp.toml --release`: `SIGNOFF PASS eepp: 31
+passed`), but the release is to carry the frozen outline as a
 `die_area_um2` goal in the locked limits (188.352 x 125.820 um, 23,698.4
 um2), and the locked limits hold no such goal yet.
 
