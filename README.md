@@ -194,9 +194,10 @@ all of the machine's. The run ends with the result and time of each step
 and a line `N passed, N failed`. On this machine `.ci/run` on commit
 `8a0a57d`, with `CI_THREADS=6` beside other jobs, took 32 minutes, 28 of
 them in synthesis and placement, on commit `a662bec` with
-`CI_THREADS=14` it took 33 minutes, and on commit `46d7d3a` with
-`CI_THREADS=6` beside an eight-thread layout run it took 34 minutes (9
-passed, 0 failed each time). Most of the placement time is spent in
+`CI_THREADS=14` it took 33 minutes, on commit `46d7d3a` with
+`CI_THREADS=6` beside an eight-thread layout run 34 minutes, and on commit
+`11f7c08` with `CI_THREADS=6` beside an eight-core sign-off run 38
+minutes (9 passed, 0 failed each time). Most of the placement time is spent in
 the first timing-driven repair of global placement, which estimates the
 parasitics of the scan enable and scan input nets (over 10,000 pins each)
 again after every change to a scan flop.
