@@ -133,7 +133,7 @@ clean:
 # Model, bench and checks
 # ============================================================================
 
-.PHONY: ci model vectors bench early check-floorplan check-floorplan-fault
+.PHONY: ci model vectors bench early check-floorplan check-floorplan-fault sdc-order
 
 signoff_config := signoff/eepp.toml
 
@@ -166,6 +166,11 @@ check-floorplan-fault: $(out)/3_place.odb
 	! FLOORPLAN_ODB=$(out)/2_floorplan.odb PLACED_ODB=build/faults/moved_feed_pin.odb \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > build/faults/check.log 2>&1
 	grep -q "FAIL  feed_offsets" build/faults/check.log
+
+# The constraints views must come out the same from every session that
+# writes them from one database (flow/scripts/sdc_order.tcl).
+sdc-order:
+	tclsh tests/sdc_order.tcl build/sdc-order
 
 ci:
 	scripts/ci_steps.sh

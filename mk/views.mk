@@ -57,7 +57,7 @@ $(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/eepp_func.sdc $(VIEWS_DIR)/eepp_shift.sdc: $(VIEWS_DIR)/eepp_%.sdc: \
-    flow/scripts/views_sdc.tcl flow/scripts/views_header.tcl flow/constraints/eepp_%.sdc \
+    flow/scripts/views_sdc.tcl flow/scripts/sdc_order.tcl flow/scripts/views_header.tcl flow/constraints/eepp_%.sdc \
     flow/constraints/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
 	rm -f $@

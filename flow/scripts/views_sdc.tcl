@@ -34,5 +34,10 @@ if {![file exists $views/eepp_$mode.sdc] || [file size $views/eepp_$mode.sdc] ==
   error "no constraints were written for the $mode mode"
 }
 
+# write_sdc does not list the library-cell derates in the same order in every
+# session; put them in order so that the same database gives the same file.
+source [file join [file dirname [info script]] sdc_order.tcl]
+sdc_order $views/eepp_$mode.sdc
+
 source [file join [file dirname [info script]] views_header.tcl]
 views_header $views/eepp_$mode.sdc "constraints of the $mode mode" flow/scripts/views_sdc.tcl
