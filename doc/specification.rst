@@ -554,6 +554,46 @@ setup. Its hold is checked against each clock from the clock edge (minimum
 input delay 0). The implementation flow times the same hold in every stage,
 so that hold repair covers the enable tree.
 
+11.1 The surviving control mutant
+---------------------------------
+
+The sign-off command's mutants check leaves one control mutant alive,
+number 98: the core reset stuck at 0 in the capture gate enable
+``capture | reset`` of the lane table (``rtl/eepp_lane_table.sv``). It
+changes no output, so no test can kill it. The argument follows. It was
+made by reading ``eepp_lane_table``, ``eepp_pattern_fetch``,
+``eepp_whiten``, ``eepp_correlator_bank`` and ``eepp_correlator``, and no
+tool has proved it.
+
+- The gated register ``entry`` has no reset. The mutant changes it only
+  when a sector is in flight as a core reset begins: the register-file
+  read made at the edge that ends the reset's first cycle is then followed
+  by no capture, and the design loads the new word during the reset while
+  the mutant keeps the old one until the next capture.
+- The only reader of ``entry`` is the whitening unit, whose stage-5
+  registers (tap products, scale and log-variance term) load it when
+  ``entry_valid`` or the reset is high. ``entry_valid`` is ``capture`` one
+  edge later, so every load under ``entry_valid`` takes the word captured
+  at that same edge, which is the same in both.
+- The loads under reset differ, and through the reset terms of the later
+  gates so do the data registers of whitening stages 6 to 8 and correlator
+  stages 9 to 14. The reset clears every valid token, however, and each of
+  those registers is loaded from the stage before it in the cycle in which
+  its own token rises, so no value loaded under reset is ever carried by a
+  token.
+- The look-ahead windows of the correlator bank (``x_window``,
+  ``decision_window``, ``filtered_next``) read the next cycle's data
+  without its token, but only while the current cycle holds a token and is
+  not the last of its sector. The next cycle then holds a token too,
+  because valid runs unbroken from sos to eos and a reset clears all
+  tokens at once.
+- Scores, ranking, corrections and ``corr_*`` are therefore the same. The
+  LMS unit does not read ``entry``: it takes its error and entry from the
+  delay buffer.
+
+With this, the control figure is 95% against the 70% limit, and every
+other drawn mutant is caught (sign-off runs r15 and r16).
+
 12. Size
 ========
 
@@ -593,8 +633,8 @@ of run r13, and the floorplan script holds them as fixed figures, so that a
 later netlist change cannot move the pins of abutted copies. The netlist of
 the frozen RTL (run r15) gives the same figures: its cells take 11,829.5
 um2, *H* is 125.888 um, which rounds to the same 458 rows, and the core
-starts at 54.2%. The die area is to join the locked limits as a goal. The
-table gives the figures of runs r13 and r15.
+starts at 54.2%. The locked limits hold the die area as a goal of at most
+23,700 um2. The table gives the figures of runs r13 and r15.
 
 ======================  ==========================================  ============  ============
 Quantity                Rule                                        Run r13       Run r15

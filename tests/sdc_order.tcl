@@ -2,10 +2,7 @@
 # sdc_order.tcl : the written constraints come out the same in either order
 # ============================================================================
 # Usage: tclsh tests/sdc_order.tcl WORK_DIR
-# Both cases hold the same derate lines in different orders, as two sessions
-# of write_sdc gave them. Each is put in order (flow/scripts/sdc_order.tcl)
-# and must then equal the expected file. A case left as written must differ
-# from it, which shows that the comparison can fail.
+
 source [file join [file dirname [info script]] .. flow scripts sdc_order.tcl]
 
 set work [lindex $argv 0]
@@ -21,6 +18,8 @@ proc contents {path} {
 
 set expected [contents $cases/sdc_order_expected.sdc]
 set failed 0
+# Both cases hold the same lines in different orders. A case that is
+# already in order could not show a failure, so it fails.
 foreach case {a b} {
   file copy -force $cases/sdc_order_$case.sdc $work/sdc_order_$case.sdc
   if {[contents $work/sdc_order_$case.sdc] eq $expected} {
