@@ -67,8 +67,8 @@ port-register window (limit 40)               14.8    15.4    16.3
 ============================================  ======  ======  ======
 
 The port-register window is the spread of the clock arrivals at the
-registers that capture ``feed_in`` or launch ``feed_out``. At SS they lie
-from 1.1 to 15.9 ps after the mean arrival.
+registers that capture ``feed_in`` or launch ``feed_out``. In run r15 at SS
+they lay from 1.1 to 15.9 ps after the mean arrival.
 
 The SoC must hold ``scan_en`` low in functional operation, in which the
 macro is timed with it at 0. In scan shift both clocks run at 100 MHz, and
@@ -137,7 +137,7 @@ The drop is taken with ideal supplies at the M9 pin shapes. The power is
 the sign-off command's figure, from the activity of the testbench's workload
 run (back-to-back sectors at four positions a cycle, with APB accesses
 beside them) simulated on the final netlist with ``clk`` at 889 ps. Of the
-58.0 mW, the sign-off command puts 37.9 mW in the register files, from the
+58.0 mW of run r15, the sign-off command puts 37.9 mW in the register files, from the
 2.0 and 3.0 mW given above and their Liberty figures, 7.0 mW in the clock
 network and 1.1 mW in leakage at its power corner.
 
@@ -200,10 +200,11 @@ They are written with no driving cell on any port, because
 and the SoC times its own drivers. ``write_timing_model`` gives each clocked
 output one clock-to-output arc per transition, taken from the late arrival,
 so a model alone reads hold at the abutted feed from the neighbour's late
-arrival. At SS that lay 7.1 to 23.9 ps after the early arrival on the final
-database of run r12. Each model therefore has an early view, the same
-Liberty with each clock-to-output delay table moved by the early arrival
-less the late one (``flow/scripts/views_early.tcl``). A timer reads the
+arrival. Each model therefore has an early view, the same Liberty with
+each clock-to-output delay table moved by the early arrival less the late
+one (``flow/scripts/views_early.tcl``). For the SS views of run r15 the
+moves ran from −38.7 to −6.7 ps over the 182 tables of the 91 clocked
+outputs. A timer reads the
 model for late and the early view for early delays::
 
    read_liberty -max eepp_ss.lib

@@ -301,9 +301,7 @@ is the event's energy after normalization and 2 *C* its correlation with the
 normalized error, so a positive score means that the event is more likely
 than the detector's decisions. The energy uses the *q* of the event's first
 position for the whole event. Tables whose *s* varies strongly between
-neighbouring patterns therefore rank long events less well. With the model's
-stimulus, an *s* of 171 on some patterns against 256 on others cut the share
-of corrected events to about 70%.
+neighbouring patterns therefore rank long events less well.
 
 6.3 Syndrome and candidates
 ---------------------------
@@ -557,8 +555,8 @@ so that hold repair covers the enable tree.
 11.1 The surviving control mutant
 ---------------------------------
 
-The sign-off command's mutants check leaves one control mutant alive,
-number 98: the core reset stuck at 0 in the capture gate enable
+The sign-off command's mutants check left one control mutant alive in
+runs r15 and r16, number 98: the core reset stuck at 0 in the capture gate enable
 ``capture | reset`` of the lane table (``rtl/eepp_lane_table.sv``). It
 changes no output, so no test can kill it. The argument follows. It was
 made by reading ``eepp_lane_table``, ``eepp_pattern_fetch``,
@@ -591,8 +589,8 @@ tool has proved it.
   LMS unit does not read ``entry``: it takes its error and entry from the
   delay buffer.
 
-With this, the control figure is 95% against the 70% limit, and every
-other drawn mutant is caught (sign-off runs r15 and r16).
+With this mutant alive, the control figure of runs r15 and r16 is 95%
+against the 70% limit, and every other drawn mutant is caught.
 
 12. Size
 ========
@@ -660,7 +658,7 @@ cycle by the pattern fetch, which starts from the decisions of the feed, so
 they start at the west edge, where the feed enters. The delay buffer lies
 east of them, and the ``corr_*`` pins lie just east of its pin channel, so
 that the buffer and the corrected outputs lie close together on the north
-edge. The row ends 55.4 um from the west edge. The LMS unit, which writes
+edge. In run r14 the row ended 55.4 um from the west edge. The LMS unit, which writes
 all four lane tables and reads the delay buffer word, can therefore lie
 under the row, between the two, and the centre and east of the die stay free
 for the whitening multipliers and the correlators.
@@ -870,8 +868,9 @@ changes:
 5. The clock gates of the lane tables' read captures are moved up by two of
    the tree builder's delay buffers. The captures launch the whitening
    products, the longest stage of the forward path, and take their data
-   from the register files with over 500 ps to spare. The move clocks them
-   about 40 ps earlier. A gate moves up by as many of the two as there
+   from the register files with 558.6 ps or more to spare (run r13 at
+   placement). The move clocks them earlier by the delay of the buffers
+   passed over. A gate moves up by as many of the two as there
    are: in run r14 the gates of lanes 0 and 1 moved to one delay net and
    those of lanes 2 and 3 to another, and in run r15 the tree builder had
    put none above them, so they stayed on their leaf.
@@ -904,9 +903,10 @@ skew                  80     56.9    52.5    51.8
 port-register window  40     14.8    15.4    16.3
 ====================  =====  ======  ======  ======
 
-At SS the registers of ``clk`` arrive from 233.3 to 290.1 ps midway, and
-the 82 port registers from 261.8 to 276.6 ps. The slowest clock-pin slew
-that the sign-off command read is 59.0 ps, against its limit of 60 ps.
+In run r15 at SS the registers of ``clk`` arrived from 233.3 to 290.1 ps
+midway, and the 82 port registers from 261.8 to 276.6 ps. The slowest
+clock-pin slew that the sign-off command read in run r15 is 59.0 ps,
+against its limit of 60 ps.
 
 13.6 Timing budget
 ------------------
@@ -942,8 +942,8 @@ pins see the same edge it cancels.
 
 Inside the macro, the arrival of a port register relative to the mean
 counts against its share. An input register clocked *d* ps before the mean,
-or an output register clocked *d* ps after it, has *d* ps less. On the same
-database at SS, the registers that capture ``feed_in`` or launch
+or an output register clocked *d* ps after it, has *d* ps less. On the final
+database of run r15 at SS, the registers that capture ``feed_in`` or launch
 ``feed_out`` lay from 1.1 to 15.9 ps after the mean.
 
 The only register-to-register exception is a two-cycle path. The
