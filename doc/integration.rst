@@ -7,6 +7,10 @@
 EEPP post-processor: integration notes
 =======================================
 
+These notes describe release 1.0 of the macro, commit ``b3730ab``, which
+run r16 signed off. Every figure of run r15 given here was measured again
+in run r16 and is unchanged.
+
 1. Placement
 ============
 
@@ -167,8 +171,10 @@ new one (``[[rebuilt]]`` in ``signoff/eepp.toml``), so a committed view that
 no longer matches the layout fails the run. ``make views-commit`` copies a
 new build into ``views/``.
 
-The views now in ``views/`` are those of run r15, on the fixed outline of
-section 1. The table below lists the views.
+The views now in ``views/`` are those of release 1.0, commit ``b3730ab``,
+on the fixed outline of section 1. They were written from the final
+database of run r15, and run r16, the release run, built them again equal
+from a clean clone. The table below lists the views.
 
 =========================  ========  ==================================================
 View                       In views  Content

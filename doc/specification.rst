@@ -7,9 +7,11 @@
 EEPP error-event post-processor: macro specification
 =====================================================
 
-**RTL freeze.** The RTL is frozen at commit ``0aaef2f``, whose RTL run r15
-signed off. A later RTL change needs a reason from a report, a review or a
-failing test, and the outline stays at the figures of section 13.1.
+**Release 1.0** is commit ``b3730ab``, which run r16 built and signed off
+from a clean clone with the release bars. Its RTL is frozen at commit
+``0aaef2f``, and every layout figure of run r16 equals that of run r15. A
+later RTL change needs a reason from a report, a review or a failing test,
+and the outline stays at the figures of section 13.1.
 
 1. Design
 =========

@@ -30,14 +30,16 @@ r12    6           GDS         3.4       0.0         4.3       0         0      
 r13    6           ECO         −11.9     −25.6       4.2       0         0      --          LMS from the buffer; launch skew fixes
 r14    6           ECO         −22.3     −129.5      0.5       0         0      --          stopped in ECO rerouting (DRT-1231)
 r15    6           GDS         10.0      0.0         4.3       0         0      13,050.2    SIGNOFF PASS; two-cycle coefficient paths
+r16    6           GDS         10.0      0.0         4.3       0         0      13,050.2    release 1.0, SIGNOFF PASS with --release
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
-r07, r12 and r15 rows give the full sign-off runs on the final database
+r07, r12, r15 and r16 rows give the full sign-off runs on the final database
 (extracted parasitics, propagated clocks), and their DRC columns count
 router markers.
 Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
-holds the figures that ``signoff run --record`` wrote in run r15. The DRC
+holds the figures that ``signoff run --record`` wrote in run r15, which
+run r16 wrote again unchanged. The DRC
 count of run r09 is the router's markers after four iterations, and its
 timing is that of global routing. Rows r10 and r11 give the timing
 after the clock tree and its repair, with propagated clocks and placement
@@ -59,3 +61,4 @@ Records:
 - ``r13_adaptation.rst``
 - ``r14_closure_attempt.rst``
 - ``r15_closure.rst``
+- ``r16_release.rst``
