@@ -53,23 +53,23 @@ the machine. ``.ci/run`` at ``CI_THREADS=6`` ran beside it during
 synthesis and placement, and the release bars (below) during the own
 checks.
 
-=============================  ==========  ====================================
-Part                           Time        Result
-=============================  ==========  ====================================
-synthesis                      4.4 min     90,316 cells
-floorplan, grid, taps, scan    1.9 min
-global and detailed placement  22.1 min    88,238 cells without taps
-clock tree and repair          4.5 min
-global routing                 5.5 min     no overflow
-detailed routing               37.0 min    0 violations
-extraction, ECO rounds 1 and 2 23.2 min    setup +10.0 ps at SS, hold +4.3 ps
-                                           at FF
-final database and GDS         0.8 min     91,110 cells
-``make gds`` in all            99.5 min
-``make views``                 8.1 min     every view equal to ``views/``
-sign-off command               31.3 min    ``SIGNOFF PASS``, 30 passed
-own checks and pair timing     18.0 min    6 of 6 passed
-=============================  ==========  ====================================
+================================  ==========  ====================================
+Part                              Time        Result
+================================  ==========  ====================================
+synthesis                         4.4 min     90,316 cells
+floorplan, grid, taps, scan       1.9 min
+global and detailed placement     22.1 min    88,238 cells without taps
+clock tree and repair             4.5 min
+global routing                    5.5 min     no overflow
+detailed routing                  37.0 min    0 violations
+extraction, ECO rounds 1 and 2    23.2 min    setup +10.0 ps at SS, hold +4.3 ps
+                                              at FF
+final database and GDS            0.8 min     91,110 cells
+``make gds`` in all               99.5 min
+``make views``                    8.1 min     every view equal to ``views/``
+sign-off command                  31.3 min    ``SIGNOFF PASS``, 30 passed
+own checks and pair timing        18.0 min    6 of 6 passed
+================================  ==========  ====================================
 
 The stage times are the differences between the dates of the stage logs.
 The log of every layout stage from placement to the final database equals
