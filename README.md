@@ -133,20 +133,20 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-test, compares the committed vectors with fresh
-ones, checks that the constraints views are written in one order whatever
-order `write_sdc` gives (`make sdc-order`), and runs `signoff run signoff/eepp.toml --only
-lock,design,bench,mutants,coverage` and the four-state reset simulation
-while it builds the layout through placement and scan stitching
-(`build/eepp/3_place.odb`, without the report and picture of `make
-place`). On the placed database it then runs four steps at once:
-`signoff run --early`, the floorplan and scan check, the same check on a
-layout with one feed pin moved, which must fail, and a shift of patterns
-through every scan chain. The steps share `CI_THREADS` cores, by default
-all of the machine's. The run ends with the result and time of each step
-and a line `N passed, N failed`. On this machine `.ci/run` on commit `b3730ab`, with `CI_THREADS=6`
-beside the eight-thread release run, took 32 minutes (10 passed, 0 failed). The run
-records give the earlier CI times
-([runs/r16_release.rst](runs/r16_release.rst)).
+ones, checks that the constraints views come out in one order whatever
+order `write_sdc` gives (`make sdc-order`), and runs `signoff run
+signoff/eepp.toml --only lock,design,bench,mutants,coverage` and the
+four-state reset simulation while it builds the layout through placement
+and scan stitching (`build/eepp/3_place.odb`, without the report and
+picture of `make place`). On the placed database it then runs four steps
+at once: `signoff run --early`, the floorplan and scan check, the same
+check on a layout with one feed pin moved, which must fail, and a shift
+of patterns through every scan chain. The steps share `CI_THREADS` cores,
+by default all of the machine's. The run ends with the result and time of
+each step and a line `N passed, N failed`. On this machine `.ci/run` on
+commit `b3730ab`, with `CI_THREADS=6` beside the eight-thread release
+run, took 32 minutes (10 passed, 0 failed). The record of run r16 gives
+the earlier CI times ([runs/r16_release.rst](runs/r16_release.rst)).
 
 The sign-off command is
 
@@ -157,7 +157,11 @@ detailed routing, two ECO rounds on the routed database, fillers and the
 final views), builds the hand-off views (`make views`), runs `signoff run
 signoff/eepp.toml --record` with every check in both modes and at every
 corner, and then the project's own checks, which `signoff` does not make.
-It fails when any step fails.
+It fails when any step fails. From a clean clone it took 2 h 37 min at
+`THREADS=8` and `SIGNOFF_JOBS=8` (run r16). The release bars are then
+checked on the same build with
+
+    signoff run signoff/eepp.toml --release
 
 | Target                  | Check                                                             |
 |-------------------------|-------------------------------------------------------------------|
