@@ -203,10 +203,12 @@ a662bec    14            nothing                               33 min
 46d7d3a    6             an eight-thread layout run            34 min
 11f7c08    6             an eight-core sign-off run            38 min
 b3730ab    6             the eight-thread release run (r16)    32 min
+97acff2    14            nothing                               33 min
 =========  ============  ====================================  ==========
 
-The runs up to ``11f7c08`` had 9 steps and ``b3730ab`` has 10, with
-``sdc-order``. On ``b3730ab`` placement took 1,698 s of the 1,898 s, and
+The runs up to ``11f7c08`` had 9 steps, and those from ``b3730ab`` on
+have 10, with ``sdc-order``. Commit ``97acff2`` differs from ``b3730ab``
+only in documents and a test comment. On ``b3730ab`` placement took 1,698 s of the 1,898 s, and
 the bench 352 s beside it. Most of the placement time is spent in the
 first timing-driven repair of global placement, which estimates the
 parasitics of the scan enable and scan input nets (over 10,000 pins each)

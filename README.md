@@ -144,8 +144,8 @@ check on a layout with one feed pin moved, which must fail, and a shift
 of patterns through every scan chain. The steps share `CI_THREADS` cores,
 by default all of the machine's. The run ends with the result and time of
 each step and a line `N passed, N failed`. On this machine `.ci/run` on
-commit `b3730ab`, with `CI_THREADS=6` beside the eight-thread release
-run, took 32 minutes (10 passed, 0 failed). The record of run r16 gives
+commit `97acff2`, with `CI_THREADS=14` and nothing beside it, took 33
+minutes (10 passed, 0 failed). The record of run r16 gives
 the earlier CI times ([runs/r16_release.rst](runs/r16_release.rst)).
 
 The sign-off command is
