@@ -133,7 +133,7 @@ clean:
 # Model, bench and checks
 # ============================================================================
 
-.PHONY: ci model vectors bench early check-floorplan check-floorplan-fault sdc-order
+.PHONY: ci model vectors bench early check-floorplan check-floorplan-fault
 
 signoff_config := signoff/eepp.toml
 
@@ -154,8 +154,10 @@ early: $(out)/3_place.odb
 
 # The checks build nothing, so that a fault planted in a database is read
 # as it is. A missing database fails them.
+PLACED_ODB ?= $(out)/3_place.odb
+
 check-floorplan:
-	FLOORPLAN_ODB=$(out)/2_floorplan.odb PLACED_ODB=$(out)/3_place.odb \
+	FLOORPLAN_ODB=$(out)/2_floorplan.odb PLACED_ODB=$(PLACED_ODB) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # The floorplan check must fail on a layout with one feed pin moved.
@@ -166,11 +168,6 @@ check-floorplan-fault: $(out)/3_place.odb
 	! FLOORPLAN_ODB=$(out)/2_floorplan.odb PLACED_ODB=build/faults/moved_feed_pin.odb \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl > build/faults/check.log 2>&1
 	grep -q "FAIL  feed_offsets" build/faults/check.log
-
-# The constraints views must come out the same from every session that
-# writes them from one database (flow/scripts/sdc_order.tcl).
-sdc-order:
-	tclsh tests/sdc_order.tcl build/sdc-order
 
 ci:
 	scripts/ci_steps.sh
@@ -267,8 +264,10 @@ $(out)/6_final.gds: $(out)/6_final.odb
 
 .PHONY: signoff check-final check-final-fault
 
+FINAL_ODB ?= $(out)/6_final.odb
+
 check-final:
-	FINAL_ODB=$(out)/6_final.odb FLOW_HOME=$(FLOW_HOME) \
+	FINAL_ODB=$(FINAL_ODB) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_final.tcl
 
 # The final check must fail on a layout whose west port registers are

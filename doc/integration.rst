@@ -118,6 +118,27 @@ samples the sector's last cycle on ``feed_in``, or at *L* + 41 for a
 one-cycle sector, which makes no table update (specification, section 8).
 The register map is in the interface document.
 
+3.1 Counter writes since release 1.0
+------------------------------------
+
+Release 1.1 changes what a write to a counter (SECTORS, BLOCKS, CORRECTED,
+FAILED and FRAMING) does. In release 1.0 a write of any value cleared the
+counter. From release 1.1 a write subtracts the low half-word of the value
+written, with a floor at 0 (specification, section 8.1). For software
+written for release 1.0, two writes now act differently:
+
+- a write of 0 no longer clears a counter, and leaves it as it is;
+- a write of 0xFFFF clears a counter.
+
+To collect the counts, software reads a counter and writes the value read
+back to it. The events counted between the read and the write-back stay in
+the counter for the next read, so nothing is lost. In release 1.0 a read
+followed by a clear lost those events, one or two blocks from BLOCKS at
+least under sustained traffic. A counter that has saturated at 65535 has
+already lost counts, and a core reset between the read and the write-back
+clears the counter, so the write-back can then remove events counted after
+the reset.
+
 4. Power
 ========
 

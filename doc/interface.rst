@@ -62,8 +62,14 @@ Offset   Name        Type  Fields                                               
 
 STATUS.ACTIVE is high while a selected sector is on the feed. STATUS.BUSY is
 high from the start of a selected sector until it has drained (section 8 of
-the specification). CNT registers can be read at any time, and a write of any
-value clears the counter. RO registers refuse writes.
+the specification). RO registers refuse writes.
+
+CNT registers can be read at any time. A write of value *V* subtracts
+*V*\ [15:0] from the counter with a floor at 0, and an event counted in the
+core cycle that serves the write is kept (section 8.1 of the specification).
+A write of 0 leaves the counter as it is, and a write of 0xFFFF clears it.
+This rule holds from release 1.1. In release 1.0 a write of any value cleared
+the counter.
 
 Each table entry has five words. Reserved words 5 to 7 of an entry refuse
 reads and writes with PSLVERR.
@@ -99,7 +105,8 @@ APB table write against an LMS update             cannot meet: table writes are 
 APB table read during an LMS update               the read returns the entry as it is in the core cycle that serves
                                                   it; the order of the read and the update is free
 lane read and lane write of one entry, one edge   the read returns the old word (section 7.3 of the specification)
-counter write and count in one core cycle         the counter reads 0 afterwards
+counter write and count in one core cycle         the count is kept, and *V*\ [15:0] of the write is subtracted from
+                                                  the sum with a floor at 0 (section 8.1 of the specification)
 access in flight at a core reset                  PSLVERR; a write may or may not have taken effect
 access during a core reset                        PSLVERR at once, no effect
 access in flight at an APB reset                  abandoned, no completion; a write may or may not have taken effect

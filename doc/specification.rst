@@ -468,11 +468,38 @@ sector, and configuration is accepted as soon as the sector has drained,
 whether or not another sector start follows.
 
 The enable bit can be written at any time. Setting or clearing it takes
-effect at the next sector start. The counters can be read at any time, and a
-write of any value to a counter clears it. A counter that is cleared in the
-cycle in which it would count reads 0 afterwards. Every counter is 16 bits and
-saturates at 65535. Table entries can be read at any time. The value read is
-the entry as it is in the core cycle that serves the read.
+effect at the next sector start. Table entries can be read at any time. The
+value read is the entry as it is in the core cycle that serves the read.
+
+8.1 Counters
+------------
+
+The counters SECTORS, FRAMING (section 4), BLOCKS, CORRECTED and FAILED
+(section 6.4) are 16 bits wide and saturate at 65535. They can be read at
+any time, and the value read is the count in the core cycle that serves the
+read.
+
+A write of value *V* to a counter subtracts *V*\ [15:0] from it, with a
+floor at 0. An event that the counter counts in the core cycle that serves
+the write is not lost. With count *n* before that cycle, and *e* = 1 when
+the counter counts in it and 0 otherwise, the counter holds afterwards
+
+   max( 0, min( 65535, *n* + *e* ) − *V*\ [15:0] )
+
+A write of 0 therefore leaves the count as it is, and a write of 0xFFFF
+clears the counter. Software that writes back the value it has read removes
+exactly that value, and the events counted between its read and its write
+stay in the counter, as long as the counter has not saturated and the core
+has not been reset in between. A write selects one counter, and the other
+four count as usual.
+
+This rule holds from release 1.1. In release 1.0 a write of any value
+cleared the counter, and an event counted in the cycle of the write was
+lost. Every event counted between software's read and its clearing write was
+lost too. A transfer takes about 4 APB cycles and 4 core cycles (about
+20 ns), and under sustained traffic a block is ranked every 16 core cycles
+(14.2 ns), so each read and clear lost one or two blocks from BLOCKS at
+least, and from CORRECTED those of them that were corrected.
 
 9. Pipeline and latency
 =======================

@@ -7,12 +7,16 @@
 XCHECK_DIR     ?= build/reset-xcheck
 XCHECK_TIMEOUT ?= 120
 
-xcheck_sources := tb/models/ICGx1_ASAP7_75t_L.sv \
-                  tb/models/fakeregfile_32x46.sv \
-                  tb/models/fakeregfile_64x64.sv \
-                  rtl/eepp_pkg.sv \
-                  $(filter-out rtl/eepp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-                  tb/eepp_reset_xcheck_tb.sv
+# XCHECK_SOURCE names a patched copy of the sources (the ECO's) in place of
+# the project's own.
+XCHECK_SOURCE  ?= .
+
+xcheck_sources  = $(XCHECK_SOURCE)/tb/models/ICGx1_ASAP7_75t_L.sv \
+                  $(XCHECK_SOURCE)/tb/models/fakeregfile_32x46.sv \
+                  $(XCHECK_SOURCE)/tb/models/fakeregfile_64x64.sv \
+                  $(XCHECK_SOURCE)/rtl/eepp_pkg.sv \
+                  $(filter-out %/eepp_pkg.sv,$(sort $(wildcard $(XCHECK_SOURCE)/rtl/*.sv))) \
+                  $(XCHECK_SOURCE)/tb/eepp_reset_xcheck_tb.sv
 
 # Icarus reports every constant select in an always_comb as "sorry" and still
 # builds. Those lines stay in compile.log, which is printed only on failure.

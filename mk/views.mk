@@ -11,6 +11,7 @@ VIEWS_ODB     ?= $(out)/6_final.odb
 VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
 PAIR_DIR      ?= build/pair
+VIEWS_KEPT    ?= views
 STA           ?= sta
 
 views_corners := ss tt ff
@@ -77,8 +78,8 @@ committed_views := eepp.lef eepp_pins.csv \
                    $(foreach corner,$(views_corners),eepp_$(corner).lib eepp_$(corner)_early.lib)
 
 views-commit: $(addprefix $(VIEWS_DIR)/,$(committed_views))
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(VIEWS_KEPT)
+	cp $^ $(VIEWS_KEPT)/
 
 # ============================================================================
 # Pair of abutted copies
@@ -90,7 +91,7 @@ pair_env := FLOW_HOME=$(FLOW_HOME) STA=$(STA)
 pair_run  = $(pair_env) $(PYTHON) scripts/pair_timing.py --layout $(VIEWS_DIR) --threads $(VIEWS_THREADS)
 
 pair-timing: $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
-	$(pair_run) --models views --build $(PAIR_DIR)
+	$(pair_run) --models $(VIEWS_KEPT) --build $(PAIR_DIR)
 
 # The comparison must fail on a typical model whose arc from clk to
 # feed_out[0] is 40 ps late (setup), and on a typical early view with that
@@ -99,10 +100,10 @@ pair-timing: $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
 # replaced by its damaged copy.
 pair_fault_models = mkdir -p $(PAIR_DIR)/fault/$(1)/models && \
 	for view in eepp_tt.lib eepp_tt_early.lib; do \
-	  ln -sf $(abspath views)/$$view $(PAIR_DIR)/fault/$(1)/models/$$view; \
+	  ln -sf $(abspath $(VIEWS_KEPT))/$$view $(PAIR_DIR)/fault/$(1)/models/$$view; \
 	done && \
 	rm $(PAIR_DIR)/fault/$(1)/models/$(2) && \
-	SOURCE_LIB=views/$(2) DAMAGED_LIB=$(PAIR_DIR)/fault/$(1)/models/$(2) tclsh tests/faults/late_feed_arc.tcl
+	SOURCE_LIB=$(VIEWS_KEPT)/$(2) DAMAGED_LIB=$(PAIR_DIR)/fault/$(1)/models/$(2) tclsh tests/faults/late_feed_arc.tcl
 
 pair-timing-fault: $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef
 	rm -rf $(PAIR_DIR)/fault

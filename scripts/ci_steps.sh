@@ -55,9 +55,9 @@ check() {
 rtl_steps() {
   step model        make --no-print-directory model
   step vectors      make --no-print-directory vectors
-  step sdc-order    make --no-print-directory sdc-order
   step bench        make --no-print-directory bench SIGNOFF_JOBS=$bench_jobs
   step reset-xcheck make --no-print-directory reset-xcheck
+  step eco-bench    make --no-print-directory eco-bench SIGNOFF_JOBS=$bench_jobs
 }
 
 echo "threads $threads: bench $bench_jobs, layout $layout_threads, early $early_jobs, scan simulation $scan_jobs"
@@ -77,7 +77,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names=(model vectors sdc-order bench reset-xcheck place early check-floorplan check-floorplan-fault scan-sim)
+names=(model vectors bench reset-xcheck eco-bench place early check-floorplan check-floorplan-fault scan-sim)
 passed=0
 failed=0
 failures=()

@@ -1,0 +1,113 @@
+# ============================================================================
+# eco.mk : counter ECO on the release 1.0 database
+# ============================================================================
+
+.PHONY: eco-source eco-synth
+
+eco_dir   := build/eco1
+eco_src   := $(eco_dir)/src
+eco_out   := $(eco_dir)/eepp
+eco_patch := eco/counters_subtract.patch
+
+# ----------------------------------------------------------------------------
+# Patched copy
+# ----------------------------------------------------------------------------
+
+# The copy holds every source that the patch may touch, and its design
+# file names the copy's sources from the project's root.
+eco_copied := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
+
+eco-source: $(eco_src)/design.json
+
+$(eco_src)/design.json: $(eco_copied) design.json $(eco_patch) scripts/eco_design.py
+	rm -rf $(eco_src) && mkdir -p $(eco_src)
+	cp --parents $(eco_copied) $(eco_src)
+	patch -d $(eco_src) -p1 --no-backup-if-mismatch -s < $(eco_patch)
+	$(PYTHON) scripts/eco_design.py design.json $(eco_src) > $@.new
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# Synthesis with the release settings
+# ----------------------------------------------------------------------------
+
+eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+             WORK_HOME=$(CURDIR)/$(eco_dir)/orfs \
+             RESULTS_DIR=$(CURDIR)/$(eco_out) \
+             NUM_CORES=$(THREADS)
+
+eco-synth: $(eco_out)/1_synth.v
+
+# Synthesis runs again only when the content of the copy's RTL changes.
+$(eco_out)/synth.hash: $(eco_src)/design.json eco/config.mk flow/config.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(eco_src)/rtl/*.sv eco/config.mk flow/config.mk | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_out)/1_synth.v: $(eco_out)/synth.hash
+	rm -f $(eco_out)/1_1_yosys_canonicalize.rtlil $(eco_out)/1_2_yosys.v
+	$(eco_orfs) do-yosys-canonicalize do-yosys
+	cp $(eco_out)/1_2_yosys.v $@
+	$(PYTHON) scripts/count_cells.py $@ | tee $(eco_out)/1_synth_cells.txt
+
+# ----------------------------------------------------------------------------
+# Cones of the changed registers
+# ----------------------------------------------------------------------------
+
+# The counters' value registers are the only ones whose next state the
+# patch changes. Their clock-gate enables keep the release function, and
+# the sign-off's equivalence check proves the rest.
+eco_registers := g_counter\[[0-4]\]\.value\[[0-9]+\]
+
+eco_libs := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz \
+              OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
+              INVBUF_$(flavour)_SS_nldm_220122.lib.gz SEQ_$(flavour)_SS_nldm_220123.lib,\
+              $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group))) \
+            $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
+            $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
+
+$(eco_dir)/cones.tcl: $(eco_out)/1_synth.v | scripts/eco_cones.py
+	yosys -q -l $(eco_dir)/cones_yosys.log \
+	  -p "$(foreach lib,$(eco_libs),read_liberty -lib $(lib);) read_verilog $<; hierarchy -top eepp; write_json $(eco_dir)/synth.json"
+	$(PYTHON) scripts/eco_cones.py --json $(eco_dir)/synth.json --top eepp --instance core_regs \
+	  --registers '$(eco_registers)' --prefix eco1_ --out $@.new | tee $(eco_dir)/cones.txt
+	mv $@.new $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1 eco1-gds
+
+eco_stage = mkdir -p $(eco_out)/logs && \
+            FLOW_HOME=$(FLOW_HOME) ECO_OUT=$(eco_out) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+              -log $(eco_out)/logs/$(basename $(notdir $@)).log $(firstword $| $<)
+
+eco1: $(eco_out)/6_final.odb
+
+$(eco_out)/func.hash: $(out)/6_final.odb $(eco_dir)/cones.tcl flow/scripts/eco_functional.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_functional.tcl
+	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_TARGET=5_func && $(eco_stage)
+
+$(eco_out)/final.hash: $(eco_out)/5_func.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/6_final.odb: $(eco_out)/final.hash | flow/scripts/eco_final.tcl
+	export ECO_SOURCE=5_func && $(eco_stage)
+
+eco1-gds: $(eco_out)/6_final.gds
+
+$(eco_out)/6_final.gds: $(eco_out)/6_final.odb
+	rm -f $@
+	$(eco_orfs) do-gds
+
+# ----------------------------------------------------------------------------
+# Bench of the patched copy, as CI runs it
+# ----------------------------------------------------------------------------
+
+.PHONY: eco-bench
+
+eco-bench: $(eco_src)/design.json
+	signoff run signoff/eepp_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco1-bench

@@ -133,8 +133,7 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the model's self-test, compares the committed vectors with fresh
-ones, checks that the constraints views come out in one order whatever
-order `write_sdc` gives (`make sdc-order`), and runs `signoff run
+ones, and runs `signoff run
 signoff/eepp.toml --only lock,design,bench,mutants,coverage` and the
 four-state reset simulation while it builds the layout through placement
 and scan stitching (`build/eepp/3_place.odb`, without the report and
