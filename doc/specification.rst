@@ -346,7 +346,9 @@ the exact sum of its two scores, 17 bits, without saturation. The option with th
 equal score the earlier option in the order above. When no option exists the
 block is counted as failed and is not corrected. Every whole block of a
 selected sector is counted in BLOCKS, including blocks with syndrome 00, so
-CORRECTED and FAILED together never exceed BLOCKS.
+the corrected and failed blocks counted together never exceed the blocks
+counted. The registers can differ from this once software has written to
+them (section 8.1).
 
 6.5 Correction and output
 -------------------------
@@ -1025,3 +1027,73 @@ Chain    Clock     Flops
 8        apb_clk   79
 total              10,876
 =======  ========  ======
+
+14. Release 1.1: counter ECO
+============================
+
+Release 1.1 changes only the counter write of section 8.1. It is made as a
+functional ECO on the final database of release 1.0, so every cell, wire,
+scan chain and clock of release 1.0 that the change does not touch stays
+where it is. The release 1.0 RTL and flow stay unchanged in the
+repository, and ``make`` still builds and signs off release 1.0
+(``signoff/eepp.toml``).
+
+14.1 Patch and synthesis
+------------------------
+
+The RTL, bench and model changes are one patch, ``eco/counters_subtract.patch``.
+``make eco-source`` copies the sources to ``build/eco1/src``, applies the
+patch there and writes the copy's design file. The patched RTL adds one
+16-bit subtractor shared by the five counters, because a write selects
+one counter, and a floor at 0. The counters' clock-gate enables keep their
+release 1.0 function. The copy is synthesised with the release settings
+(``eco/config.mk`` includes ``flow/config.mk`` and changes only the
+source list), which keeps the module hierarchy, so the change stays inside
+``eepp_core_regs``. That module grows from 951 to 1,452 cells.
+
+14.2 The ECO
+------------
+
+The ECO stage (``flow/scripts/eco_functional.tcl``) starts from the
+release database ``build/eepp/6_final.odb`` and makes these steps:
+
+1. The fillers are removed.
+2. The D pins of the 80 counter registers are cut loose, and every cell of
+   their old fan-in cones that then drives nothing is removed, repeatedly.
+   Logic that still serves other registers stays.
+3. The fan-in cones of the same registers in the resynthesised netlist are
+   built, back to registers and ports (``scripts/eco_cones.py``). Their
+   edge is joined to the nets of the registers and ports of the same names
+   in the database. Register names match, and gate and net names get the
+   prefix ``eco1_``.
+4. The new cells are placed by global placement with every other cell
+   locked, with four sites of padding on each side, and then legalized.
+5. The nets of the new cells, the nets that lost a pin, and the signal
+   nets of every cell within 1 um of a new cell are routed again.
+6. Fillers are placed again (``flow/scripts/eco_final.tcl``).
+
+Registers, scan chains and the clock tree are not changed. The counters'
+scan order, the clock gates and their enable logic are release 1.0's.
+
+14.3 ECO targets
+----------------
+
+The targets below were derived from the patched netlist and the release
+database before the ECO was routed. The cone script gives the new cells,
+and the cut and sweep of step 2 gives the removed ones.
+
+==========================  ==========  ==========================================
+Figure                      Target      Derivation
+==========================  ==========  ==========================================
+cells added                 893         cells of the new cones
+cells removed               198         old cone cells, repair buffers included
+cells moved                 0           every cell that the patch does not touch
+nets rerouted               7,205       1,039 nets with changed pins and 6,166
+                                        signal nets of the 5,346 cells within
+                                        1 um of a new cell
+==========================  ==========  ==========================================
+
+``signoff/eepp_eco1.toml`` holds these targets as goals, with the locked
+limits of release 1.0 unchanged, and a frozen table that keeps ports,
+pins, pin order, outline, clock tree and placement from the release
+database.

@@ -240,7 +240,12 @@ foreach inst $added {
   }
 }
 
-# Only the new cells move in legalization.
+# Only the new cells move. Legalized where their pins pull them, 893 new
+# cells filled the free sites of 5 um squares beside the counters, and
+# detailed routing then started with 30,961 violations and had 15,128 left
+# after three passes. Global placement of the new cells alone, with four
+# sites of padding on each side, spreads them over the free space around,
+# at most 35 in a 5 um square.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -248,12 +253,57 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set padding 4
+set new_cells [get_cells -hierarchical {core_regs/eco1_*}]
+if {[llength $new_cells] != [llength $added]} {
+  error "[llength $new_cells] new cells found by name, [llength $added] created"
+}
+global_placement -skip_initial_place -skip_io -density 0.7 -pad_left $padding -pad_right $padding
+set_placement_padding -instances $new_cells -left $padding -right $padding
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The new cones come from synthesis unbuffered and at synthesis sizes, so
+# they are repaired on placement parasitics before routing. Every cell of
+# the release keeps its size, and its place stays locked.
+estimate_parasitics -placement
+set clock_tree_built 1
+set scan_free 1
+read_sdc flow/constraints/eepp_func.sdc
+set_propagated_clock [all_clocks]
+set_dont_touch [get_cells -hierarchical *]
+unset_dont_touch $new_cells
+puts [format "placed: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+
+repair_design -slew_margin 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal
+repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+detailed_placement
+set_placement_padding -instances $new_cells -left 0 -right 0
+unset_dont_touch [get_cells -hierarchical *]
+puts [format "repaired: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 global_connect
 check_placement -verbose
+
+# Cells that repair added or resized join the new ones.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[lsearch -exact $added $inst] < 0} {
+    lappend added $inst
+  }
+}
+puts "Cells added or changed after repair: [llength $added]"
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets
@@ -268,13 +318,56 @@ foreach inst $added {
     }
   }
 }
+set changed_nets [dict size $touched]
+
+# The router finds access points only for the pins of nets that it routes
+# anew. In the first attempt with spread cells, its third pass tore up the
+# scan input of an untouched LMS flop beside new cells and stopped on it
+# (DRT-1231), and the retry began with 33,521 violations. So the signal nets
+# of every cell within 1 um of a new cell are routed again too. Clock nets
+# keep their wires, so that the tree's delays stay.
+set reach 1000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [lsearch -exact $added $inst] >= 0} continue
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / 2000}]} {$bin <= [$box xMax] / 2000} {incr bin} {
+    dict lappend bins $bin $inst
+  }
+}
+set neighbours [dict create]
+foreach inst $added {
+  set box [$inst getBBox]
+  set x_low  [expr {[$box xMin] - $reach}]
+  set x_high [expr {[$box xMax] + $reach}]
+  set y_low  [expr {[$box yMin] - $reach}]
+  set y_high [expr {[$box yMax] + $reach}]
+  for {set bin [expr {$x_low / 2000}]} {$bin <= $x_high / 2000} {incr bin} {
+    if {![dict exists $bins $bin]} continue
+    foreach other [dict get $bins $bin] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_low || [$other_box xMin] > $x_high ||
+          [$other_box yMax] < $y_low || [$other_box yMin] > $y_high} continue
+      dict set neighbours [$other getName] $other
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    dict set touched [$net getName] $net
+  }
+}
+puts "Neighbour cells within 1 um: [dict size $neighbours]"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "Nets routed again: [dict size $touched]"
+puts "Nets routed again: [dict size $touched], $changed_nets of them with changed pins"
 
 global_route -end_incremental -congestion_report_file $out/${target}_congestion.rpt
 
@@ -334,13 +427,8 @@ write_spef $out/$target.spef
 read_spef -corner ss $out/$target.spef
 read_spef -corner ff $out/$target.spef
 
-set clock_tree_built 1
-set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
-set_propagated_clock [all_clocks]
-
 puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
   [sta::worst_slack -corner ff -min]]
-report_checks -corner ss -path_delay max -through [get_pins -of_objects [get_cells core_regs/eco1_*]] -format end -group_path_count 5
-report_checks -corner ff -path_delay min -through [get_pins -of_objects [get_cells core_regs/eco1_*]] -format end -group_path_count 5
+report_checks -corner ss -path_delay max -format end -group_path_count 10
+report_checks -corner ff -path_delay min -format end -group_path_count 10
