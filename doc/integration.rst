@@ -9,7 +9,9 @@ EEPP post-processor: integration notes
 
 These notes describe release 1.0 of the macro, commit ``b3730ab``, which
 run r16 signed off. Every figure of run r15 given here was measured again
-in run r16 and is unchanged.
+in run r16 and is unchanged. Section 3.1 describes the counter change of
+release 1.1, which is being made as an ECO of release 1.0 and has not been
+signed off yet.
 
 1. Placement
 ============

@@ -11,7 +11,9 @@ EEPP error-event post-processor: macro specification
 from a clean clone with the release bars. Its RTL is frozen at commit
 ``0aaef2f``, and every layout figure of run r16 equals that of run r15. A
 later RTL change needs a reason from a report, a review or a failing test,
-and the outline stays at the figures of section 13.1.
+and the outline stays at the figures of section 13.1. Release 1.1 changes
+the counter write (section 8.1) as an ECO of release 1.0 (section 14). It
+has not been signed off yet.
 
 1. Design
 =========
@@ -1066,11 +1068,16 @@ release database ``build/eepp/6_final.odb`` and makes these steps:
    edge is joined to the nets of the registers and ports of the same names
    in the database. Register names match, and gate and net names get the
    prefix ``eco1_``.
-4. The new cells are placed by global placement with every other cell
-   locked, with four sites of padding on each side, and then legalized.
-5. The nets of the new cells, the nets that lost a pin, and the signal
-   nets of every cell within 1 um of a new cell are routed again.
-6. Fillers are placed again (``flow/scripts/eco_final.tcl``).
+4. Each new cell starts at the mean place of the placed pins on its nets,
+   and is legalized there with two sites of padding on each side, with
+   every other cell locked.
+5. The new logic is repaired on placement parasitics (``repair_design``
+   and ``repair_timing``) with every release cell and net held, so that
+   buffers go only on the nets inside the new cones.
+6. The nets of the new and repaired cells, the nets that lost a pin, and
+   the signal nets of every cell within 1 um of a new cell are routed
+   again. Clock nets keep their wires.
+7. Fillers are placed again (``flow/scripts/eco_final.tcl``).
 
 Registers, scan chains and the clock tree are not changed. The counters'
 scan order, the clock gates and their enable logic are release 1.0's.
@@ -1078,22 +1085,27 @@ scan order, the clock gates and their enable logic are release 1.0's.
 14.3 ECO targets
 ----------------
 
-The targets below were derived from the patched netlist and the release
-database before the ECO was routed. The cone script gives the new cells,
-and the cut and sweep of step 2 gives the removed ones.
+The targets are derived from the patched netlist and the release
+database before the ECO is routed. The cone script gives the new cells,
+the cut and sweep of step 2 the removed ones, and the repair of step 5
+the buffers that join them. The figures below are those of the cone of
+991 cells, as the ECO stage printed them before routing in attempt 4 of
+run r17.
 
 ==========================  ==========  ==========================================
 Figure                      Target      Derivation
 ==========================  ==========  ==========================================
-cells added                 893         cells of the new cones
+cells added                 1,013       991 cells of the new cones and 22 buffers
+                                        that repair added
 cells removed               198         old cone cells, repair buffers included
 cells moved                 0           every cell that the patch does not touch
-nets rerouted               7,205       1,039 nets with changed pins and 6,166
-                                        signal nets of the 5,346 cells within
+nets rerouted               5,100       1,159 nets with changed pins and the
+                                        signal nets of the 3,393 cells within
                                         1 um of a new cell
 ==========================  ==========  ==========================================
 
-``signoff/eepp_eco1.toml`` holds these targets as goals, with the locked
-limits of release 1.0 unchanged, and a frozen table that keeps ports,
-pins, pin order, outline, clock tree and placement from the release
-database.
+``signoff/eepp_eco1.toml`` is to hold these targets as goals, with the
+locked limits of release 1.0 unchanged, and a frozen table that keeps
+ports, pins, pin order, outline, clock tree and placement from the release
+database. No ECO database has met setup yet (run r17), so the goals and
+the frozen table's list of removed cells are not yet written there.

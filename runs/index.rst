@@ -31,6 +31,7 @@ r13    6           ECO         −11.9     −25.6       4.2       0         0  
 r14    6           ECO         −22.3     −129.5      0.5       0         0      --          stopped in ECO rerouting (DRT-1231)
 r15    6           GDS         10.0      0.0         4.3       0         0      13,050.2    SIGNOFF PASS; two-cycle coefficient paths
 r16    6           GDS         10.0      0.0         4.3       0         0      13,050.2    release 1.0, SIGNOFF PASS with --release
+r17    6           ECO         −628.2    −41,958.4   2.3       0         0      --          counter ECO routed, setup missed
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -43,7 +44,8 @@ run r16 wrote again unchanged. The DRC
 count of run r09 is the router's markers after four iterations, and its
 timing is that of global routing. Rows r10 and r11 give the timing
 after the clock tree and its repair, with propagated clocks and placement
-parasitics.
+parasitics. Row r17 gives attempt 3 of the counter ECO, timed by the ECO
+stage on its own extraction of the routed database.
 
 Records:
 
@@ -62,3 +64,4 @@ Records:
 - ``r14_closure_attempt.rst``
 - ``r15_closure.rst``
 - ``r16_release.rst``
+- ``r17_counter_eco.rst``

@@ -243,9 +243,10 @@ foreach inst $added {
 # Only the new cells move. Legalized where their pins pull them, 893 new
 # cells filled the free sites of 5 um squares beside the counters, and
 # detailed routing then started with 30,961 violations and had 15,128 left
-# after three passes. Global placement of the new cells alone, with four
-# sites of padding on each side, spreads them over the free space around,
-# at most 35 in a 5 um square.
+# after three passes. Global placement of the new cells alone spread them
+# over 57 x 34 um, and their nets then reached 30 to 70 um (setup -628.2 ps
+# at SS after routing). So the new cells are legalized from where their
+# pins pull them, with two sites of padding on each side.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -253,12 +254,11 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-set padding 4
+set padding 2
 set new_cells [get_cells -hierarchical {core_regs/eco1_*}]
 if {[llength $new_cells] != [llength $added]} {
   error "[llength $new_cells] new cells found by name, [llength $added] created"
 }
-global_placement -skip_initial_place -skip_io -density 0.7 -pad_left $padding -pad_right $padding
 set_placement_padding -instances $new_cells -left $padding -right $padding
 detailed_placement
 
@@ -267,8 +267,10 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The new cones come from synthesis unbuffered and at synthesis sizes, so
-# they are repaired on placement parasitics before routing. Every cell of
-# the release keeps its size, and its place stays locked.
+# they are repaired on placement parasitics before routing. Every cell and
+# net of the release is held: its cells keep their sizes and places, and
+# only the nets inside the new cones get buffers. Pin swaps and gate clones
+# are left out, because they reconnect pins to held nets.
 estimate_parasitics -placement
 set clock_tree_built 1
 set scan_free 1
@@ -276,15 +278,18 @@ read_sdc flow/constraints/eepp_func.sdc
 set_propagated_clock [all_clocks]
 set_dont_touch [get_cells -hierarchical *]
 unset_dont_touch $new_cells
+set_dont_touch [get_nets -hierarchical *]
+unset_dont_touch [get_nets -hierarchical eco1_n*]
 puts [format "placed: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 set_placement_padding -instances $new_cells -left 0 -right 0
 unset_dont_touch [get_cells -hierarchical *]
+unset_dont_touch [get_nets -hierarchical *]
 puts [format "repaired: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 

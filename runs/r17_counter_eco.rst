@@ -1,0 +1,111 @@
+..
+   ===========================================================================
+   r17_counter_eco.rst : first attempts at the counter ECO of release 1.1
+   ===========================================================================
+
+==================================
+Run r17: counter ECO, first passes
+==================================
+
+Run r17 is the first work on the counter ECO of release 1.1
+(specification, sections 8.1 and 14). Every attempt started from the
+final database of release 1.0, ``build/eepp/6_final.odb``, which a copy of
+run r16's build folder held, and ran the ECO stage ``make
+build/eco1/eepp/5_func.odb`` at ``THREADS=8``. No attempt reached a
+routed database that meets setup, so the ECO has not been signed off and
+release 1.1 is not made. The bench of the patched copy passes (below).
+
+Patch and bench
+===============
+
+``make eco-bench`` (the patched copy, ``--only lock,design,bench`` of
+``signoff/eepp_eco1.toml``) passed 16 of 16 bench items with the final
+RTL of the patch. ``signoff run signoff/eepp_eco1.toml --only
+design,bench,coverage,mutants`` passed on the first version of the patch
+(one shared subtractor), with the survivor 98 of release 1.0 as the only
+survivor. It was not run again on the final version, whose change moved
+only where the count event enters the subtraction.
+
+The new bench items fail on the release 1.0 RTL in the runs workload,
+events, saturation and config, and ``tests/faults/counter_write_clears.patch``
+(the old clear put back into the patched copy) makes the same four runs
+fail. ``make model`` on the patched model passed 29 tests.
+
+Attempts
+========
+
+The table lists the attempts in order. Slack is setup WNS at SS on the
+stage's own extraction of the routed database, except where it says
+placement.
+
+=======  =========================================  ===========  ===============================================
+Attempt  Change                                     Cone cells   Result
+=======  =========================================  ===========  ===============================================
+1        new cells legalized where their pins pull  893          detailed routing 30,961, 17,051, 15,128
+         them                                                    violations in passes 0 to 2; stopped
+2        global placement of the new cells alone,   893          6,524 and 1,858 violations, then DRT-1231 on an
+         four sites of padding                                   untouched LMS flop; the retry began at 33,521
+2b       as 2, and the nets of every cell within    893          routed clean (7,205 nets) in 27.6 min;
+         1 um of a new cell routed again                         setup −421.7 ps
+3        RTL: the count event only selects between  991          placement −84.1 ps, repaired −15.7 ps; routed
+         two outcomes; repair of the new logic                   clean in 35.8 min; setup −628.2 ps
+4        new cells legalized from where their pins  991          see below
+         pull them, two sites of padding
+=======  =========================================  ===========  ===============================================
+
+Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
+their pins pulled them. A count of the new cells in 5 um squares found up
+to 96 in one square, which filled its free sites, so the router had no
+room. The run was stopped after three passes.
+
+Attempt 2. Global placement of the new cells with every release cell
+locked (``-density 0.7``, four sites of padding) left at most 35 new
+cells in a 5 um square. The router's third pass stopped with
+``[ERROR DRT-1231] Pin lms/sum_p3\[11\]$_DFF_P_/SE does not have access
+point``, on a flop whose nets the ECO had not touched. The router finds
+access points only for the pins of the nets that it routes anew. The
+stage's retry took that cell's wires up and routed again, and began with
+33,521 violations, so it was stopped. In attempt 2b the signal nets of the
+5,346 cells within 1 um of a new cell were routed again as well, and
+routing ended with 0 violations.
+
+Attempt 2b met routing but missed setup by 421.7 ps. The worst path ran
+from ``feed/framed_valid`` through the SECTORS count event, the counter's
+incrementer, the selection of the written counter and the subtractor.
+The count events reach ``core_regs`` about 530 ps after the clock edge,
+so no placement could close it. The patch was changed so that both
+outcomes of a write (with and without the event of that cycle) are
+formed from the registers alone, with two subtractors, and the event only
+picks one of them. The cone grew to 991 cells.
+
+Attempt 3 repaired the new logic on placement parasitics, with every
+release cell and net held (``repair_design`` and ``repair_timing`` without
+pin swaps and gate clones, which reconnect held nets). The first two tries
+of that repair stopped on the held objects (``RSZ-3006`` for a buffer in
+front of a held load, ``ODB-0373`` for a pin moved onto a held net). Setup
+on placement parasitics went from −84.1 to −15.7 ps, the worst then on a
+release path. After routing and extraction it read −628.2 ps:
+
+.. code-block:: text
+
+   core_regs/access_addr[0]$_DFF_P_/QN     6   37.9 fF   190.7 ps
+   core_regs/eco1__1810_/Y (AO21x1)        3   32.4 fF   201.2 ps
+   core_regs/eco1__1845_/Y (OA21x2)        6   32.8 fF    79.7 ps
+   core_regs/g_counter[1].value[4]$_SDFF_PP0_/D   slack -628.2 ps
+
+The nets of this path spanned 27 to 70 um from pin to pin, because global
+placement had spread the 991 new cells over 57 x 34 um. Attempt 4 goes
+back to legalization from the cells' own starting places, with two sites
+of padding, which the diagnosis of attempt 1 suggests leaves the router
+room while keeping the cones compact.
+
+What stays open
+===============
+
+- No ECO database meets setup yet, so the ECO's sign-off, its views and
+  the release run of release 1.1 have not run.
+- The ECO targets of specification section 14.3 were derived for
+  attempt 2b (893 cells). The final cone has 991 cells, and the targets
+  are to be derived again from it before the next routed attempt.
+- ``signoff/eepp_eco1.toml`` has no goals and an empty frozen ``except``
+  list yet, because no ECO database has been judged.
