@@ -66,9 +66,12 @@ eco_libs := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm
             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib \
             $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 
-$(eco_dir)/cones.tcl: $(eco_out)/1_synth.v | scripts/eco_cones.py
+$(eco_dir)/cones.hash: $(eco_out)/1_synth.v scripts/eco_cones.py FORCE
+	$(hash_inputs)
+
+$(eco_dir)/cones.tcl: $(eco_dir)/cones.hash | scripts/eco_cones.py
 	yosys -q -l $(eco_dir)/cones_yosys.log \
-	  -p "$(foreach lib,$(eco_libs),read_liberty -lib $(lib);) read_verilog $<; hierarchy -top eepp; write_json $(eco_dir)/synth.json"
+	  -p "$(foreach lib,$(eco_libs),read_liberty -lib $(lib);) read_verilog $(eco_out)/1_synth.v; hierarchy -top eepp; write_json $(eco_dir)/synth.json"
 	$(PYTHON) scripts/eco_cones.py --json $(eco_dir)/synth.json --top eepp --instance core_regs \
 	  --registers '$(eco_registers)' --prefix eco1_ --out $@.new | tee $(eco_dir)/cones.txt
 	mv $@.new $@

@@ -49,8 +49,9 @@ Attempt  Change                                     Cone cells   Result
          1 um of a new cell routed again                         setup −421.7 ps
 3        RTL: the count event only selects between  991          placement −84.1 ps, repaired −15.7 ps; routed
          two outcomes; repair of the new logic                   clean in 35.8 min; setup −628.2 ps
-4        new cells legalized from where their pins  991          see below
-         pull them, two sites of padding
+4        new cells legalized from where their pins  991          repaired −15.7 ps on placement parasitics;
+         pull them, two sites of padding                         global routing of 5,100 nets unfinished after
+                                                                 26 min; stopped
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -94,18 +95,29 @@ release path. After routing and extraction it read −628.2 ps:
    core_regs/g_counter[1].value[4]$_SDFF_PP0_/D   slack -628.2 ps
 
 The nets of this path spanned 27 to 70 um from pin to pin, because global
-placement had spread the 991 new cells over 57 x 34 um. Attempt 4 goes
-back to legalization from the cells' own starting places, with two sites
-of padding, which the diagnosis of attempt 1 suggests leaves the router
-room while keeping the cones compact.
+placement had spread the 991 new cells over 57 x 34 um.
+
+Attempt 4 went back to legalization from the cells' own starting places,
+with two sites of padding. The legalizer moved cells up to 17.6 um, and
+repair on placement parasitics again ended at −15.7 ps, on a release
+path. Global routing of the 5,100 nets was still in its maze routing
+after 26 minutes, as in attempt 1, so the cones were again too dense
+for the router, and the attempt was stopped to land the work.
+
+Compact cones crowd the router, and cones spread by global placement
+have long nets. The next attempts should try, in this order: a fence of
+about 25 x 25 um around the counters for global placement of the new
+cells, so that they spread only within it; reuse of release nets that
+the new cones duplicate (the address decode and ``write_accepted``), which
+would cut the cone well below 991 cells; and the release's global-routing
+layer adjustments in the ECO stage, which it does not set.
 
 What stays open
 ===============
 
 - No ECO database meets setup yet, so the ECO's sign-off, its views and
   the release run of release 1.1 have not run.
-- The ECO targets of specification section 14.3 were derived for
-  attempt 2b (893 cells). The final cone has 991 cells, and the targets
-  are to be derived again from it before the next routed attempt.
+- The ECO targets of specification section 14.3 are those that attempt 4
+  printed before routing. A change of placement or cone changes them.
 - ``signoff/eepp_eco1.toml`` has no goals and an empty frozen ``except``
   list yet, because no ECO database has been judged.

@@ -246,7 +246,9 @@ foreach inst $added {
 # after three passes. Global placement of the new cells alone spread them
 # over 57 x 34 um, and their nets then reached 30 to 70 um (setup -628.2 ps
 # at SS after routing). So the new cells are legalized from where their
-# pins pull them, with two sites of padding on each side.
+# pins pull them, with two sites of padding on each side. In run r17 global
+# routing of this placement was still running after 26 minutes, so the
+# placement of the new cells is still open.
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {

@@ -52,10 +52,11 @@ figures below are run r16's, and every one equals that of run r15.
 to a subtraction (specification, section 8.1) as a functional ECO of
 release 1.0 (section 14). The patch, its bench and model, and the ECO
 scripts are in place, and the patched bench passes. No ECO database meets
-setup yet: the best routed attempt missed it by 421.7 ps, through the
-late count events, and the RTL was changed so that they only select
-([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). The ECO's
-sign-off (`signoff/eepp_eco1.toml`) has not run on a layout.
+setup yet. Two attempts routed clean and missed setup at SS by 421.7 ps,
+through the late count events (the RTL now lets them only select), and
+by 628.2 ps, with the new cells spread too far. Placed compactly, the new
+cells crowd the router ([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)).
+The ECO's sign-off (`signoff/eepp_eco1.toml`) has not run on a layout.
 
 ## Targets and results
 
