@@ -52,6 +52,9 @@ Attempt  Change                                     Cone cells   Result
 4        new cells legalized from where their pins  991          repaired −15.7 ps on placement parasitics;
          pull them, two sites of padding                         global routing of 5,100 nets unfinished after
                                                                  26 min; stopped
+5        global placement with two sites of         991          −15.7 ps on placement parasitics, no repair
+         padding (12 threads, a probe)                           needed; global routing of 5,672 nets
+                                                                 unfinished after 22 min; stopped
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -103,6 +106,14 @@ repair on placement parasitics again ended at −15.7 ps, on a release
 path. Global routing of the 5,100 nets was still in its maze routing
 after 26 minutes, as in attempt 1, so the cones were again too dense
 for the router, and the attempt was stopped to land the work.
+
+Attempt 5 was a probe at 12 threads, run outside ``make`` with a copy of
+the stage that placed the new cells by global placement with two sites of
+padding in place of four. The new cells then moved at most 4.9 um in
+legalization, and setup on placement parasitics was −15.7 ps without
+repair, on a release path. Global routing of its 5,672 nets was again in
+maze routing after 22 minutes, and the probe was stopped to land the
+work.
 
 Compact cones crowd the router, and cones spread by global placement
 have long nets. The next attempts should try, in this order: a fence of
