@@ -1046,12 +1046,15 @@ repository, and ``make`` still builds and signs off release 1.0
 The RTL, bench and model changes are one patch, ``eco/counters_subtract.patch``.
 ``make eco-source`` copies the sources to ``build/eco1/src``, applies the
 patch there and writes the copy's design file. The patched RTL adds one
-16-bit subtractor shared by the five counters, because a write selects
-one counter, and a floor at 0. The counters' clock-gate enables keep their
-release 1.0 function. The copy is synthesised with the release settings
+pair of 16-bit subtractors, shared by the five counters because a write
+selects one counter, with a floor at 0. The pair forms the outcome with
+and without an event in the write's cycle from the registers alone, and
+the event, which reaches the registers late in the cycle, only selects
+one of them. The counters' clock-gate enables keep their release 1.0
+function. The copy is synthesised with the release settings
 (``eco/config.mk`` includes ``flow/config.mk`` and changes only the
 source list), which keeps the module hierarchy, so the change stays inside
-``eepp_core_regs``. That module grows from 951 to 1,452 cells.
+``eepp_core_regs``. That module grows from 951 to 1,493 cells.
 
 14.2 The ECO
 ------------
