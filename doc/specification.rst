@@ -1059,28 +1059,47 @@ source list), which keeps the module hierarchy, so the change stays inside
 14.2 The ECO
 ------------
 
-The ECO stage (``flow/scripts/eco_functional.tcl``) starts from the
-release database ``build/eepp/6_final.odb`` and makes these steps:
+The ECO stages start from the release database ``build/eepp/6_final.odb``
+and make these steps:
 
-1. The fillers are removed.
-2. The D pins of the 80 counter registers are cut loose, and every cell of
+1. The release database is timed on its own extraction at SS, and the
+   release nets on paths with less than 50 ps of setup slack are listed
+   (``flow/scripts/eco_critical.tcl``).
+2. The fillers are removed (``flow/scripts/eco_functional.tcl`` from here
+   to step 8).
+3. The D pins of the 80 counter registers are cut loose, and every cell of
    their old fan-in cones that then drives nothing is removed, repeatedly.
    Logic that still serves other registers stays.
-3. The fan-in cones of the same registers in the resynthesised netlist are
+4. The fan-in cones of the same registers in the resynthesised netlist are
    built, back to registers and ports (``scripts/eco_cones.py``). Their
    edge is joined to the nets of the registers and ports of the same names
    in the database. Register names match, and gate and net names get the
    prefix ``eco1_``.
-4. Each new cell starts at the mean place of the placed pins on its nets,
-   and is legalized there with two sites of padding on each side, with
-   every other cell locked.
-5. The new logic is repaired on placement parasitics (``repair_design``
-   and ``repair_timing``) with every release cell and net held, so that
-   buffers go only on the nets inside the new cones.
-6. The nets of the new and repaired cells, the nets that lost a pin, and
-   the signal nets of every cell within 1 um of a new cell are routed
-   again. Clock nets keep their wires.
-7. Fillers are placed again (``flow/scripts/eco_final.tcl``).
+5. Each release net that now feeds new cells reaches them through a buffer
+   of its own (``eco1_edge_*``), so its driver sees one more pin and not
+   the new loads.
+6. Each new cell starts at the mean place of the placed pins on its nets.
+   The new cells alone are then placed globally (target density 0.7, two
+   sites of padding on each side) and legalized, with every other cell
+   locked.
+7. The new logic is repaired on placement parasitics (``repair_design``
+   and ``repair_timing`` to a setup margin of 60 ps) with every release
+   cell and net held, so that only the new cells are sized and buffers go
+   only on the nets inside the new cones. Cells and nets that repair adds
+   get the prefix ``eco1_`` too.
+8. The wires of the nets of the new cells, of the nets that lost a pin,
+   and of the signal nets of every cell within 1 um of a new cell are
+   taken up, except clock nets and the nets of step 1 whose pins did not
+   change, and the database is written (``build/eco1/eepp/5_func_place.odb``).
+9. The routing stage (``flow/scripts/eco_route.tcl``) routes the nets
+   without wires: global routing with the release's layer adjustments,
+   which leaves the wired nets as they are, then detailed routing, and
+   extracts the result (``5_func.odb``).
+10. Two repair rounds on the extraction (``5_func_1.odb``, ``5_func_2.odb``)
+    size and buffer the new logic again, with the release cells and nets
+    held, and route the nets of the cells that they change. A round that
+    starts with setup and hold met passes its database on unchanged.
+11. Fillers are placed again (``flow/scripts/eco_final.tcl``).
 
 Registers, scan chains and the clock tree are not changed. The counters'
 scan order, the clock gates and their enable logic are release 1.0's.

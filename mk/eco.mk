@@ -88,17 +88,46 @@ eco_stage = mkdir -p $(eco_out)/logs && \
 
 eco1: $(eco_out)/6_final.odb
 
-$(eco_out)/func.hash: $(out)/6_final.odb $(eco_dir)/cones.tcl flow/scripts/eco_functional.tcl $(stage_common) FORCE
+# Release nets on paths with little setup slack, whose wires the ECO keeps
+$(eco_out)/critical.hash: $(out)/6_final.odb flow/scripts/eco_critical.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
-$(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_functional.tcl
-	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_TARGET=5_func && $(eco_stage)
+$(eco_out)/release_critical.txt: $(eco_out)/critical.hash | flow/scripts/eco_critical.tcl
+	export ECO_START=$(out)/6_final.odb && $(eco_stage)
 
-$(eco_out)/final.hash: $(eco_out)/5_func.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
+$(eco_out)/place.hash: $(out)/6_final.odb $(eco_dir)/cones.tcl $(eco_out)/release_critical.txt \
+                       flow/scripts/eco_functional.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/5_func_place.odb: $(eco_out)/place.hash | flow/scripts/eco_functional.tcl
+	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_CRITICAL=$(eco_out)/release_critical.txt \
+	  ECO_TARGET=5_func_place && $(eco_stage)
+
+$(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_route.tcl
+	export ECO_SOURCE=5_func_place ECO_TARGET=5_func && $(eco_stage)
+
+# Two repair rounds on the routed database and its extraction. A round
+# that starts with setup and hold met passes its database on unchanged.
+$(eco_out)/repair.hash: $(eco_out)/5_func.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/5_func_1.odb: $(eco_out)/repair.hash | flow/scripts/eco_route.tcl
+	export ECO_SOURCE=5_func ECO_TARGET=5_func_1 ECO_REPAIR=1 && $(eco_stage)
+
+$(eco_out)/repair_2.hash: $(eco_out)/5_func_1.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
+	$(hash_inputs)
+
+$(eco_out)/5_func_2.odb: $(eco_out)/repair_2.hash | flow/scripts/eco_route.tcl
+	export ECO_SOURCE=5_func_1 ECO_TARGET=5_func_2 ECO_REPAIR=1 && $(eco_stage)
+
+$(eco_out)/final.hash: $(eco_out)/5_func_2.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/6_final.odb: $(eco_out)/final.hash | flow/scripts/eco_final.tcl
-	export ECO_SOURCE=5_func && $(eco_stage)
+	export ECO_SOURCE=5_func_2 && $(eco_stage)
 
 eco1-gds: $(eco_out)/6_final.gds
 

@@ -55,6 +55,13 @@ Attempt  Change                                     Cone cells   Result
 5        global placement with two sites of         991          −15.7 ps on placement parasitics, no repair
          padding (12 threads, a probe)                           needed; global routing of 5,672 nets
                                                                  unfinished after 22 min; stopped
+6        as 5; the nets without wires routed by      991          routed clean in 24.6 min (detailed routing
+         plain global routing with the release's                 15.7 min); setup −131.0 ps, hold +4.0 ps
+         layer adjustments, not incremental
+7        as 6, with a buffer on each release net     1,114        placement +51.2 ps on the new paths; routed
+         that feeds the new cones and repair to a                clean in 24.0 min; setup −86.6 ps; one repair
+         setup margin of 60 ps                                   round on the extraction: −19.9 ps, with release
+                                                                 LMS paths at −13.6 and −10.5 ps
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -122,6 +129,35 @@ cells, so that they spread only within it; reuse of release nets that
 the new cones duplicate (the address decode and ``write_accepted``), which
 would cut the cone well below 991 cells; and the release's global-routing
 layer adjustments in the ECO stage, which it does not set.
+
+Attempt 6 split the stage in two: ``5_func_place.odb`` holds the placed
+and repaired cells with the wires of the changed nets taken up, and
+``flow/scripts/eco_route.tcl`` routes it. Plain ``global_route`` on that
+database, with the release's layer adjustments, routed only the 5,672
+nets without wires, in 23 s and with no overflow, and the detailed router
+routed only those nets: 11,421 violations after the first pass, 0 after
+the eighth. After extraction setup at SS was −131.0 ps and hold at FF
++4.0 ps. The worst path began at ``core_regs/access_addr[1]``, whose QN
+drove 18.4 fF (slew 238.9 ps) into the new address decode, and ended at
+``g_counter[2].value[8]``. On the same run's own extraction of the release
+database, setup was +10.0 ps and hold +4.3 ps, as in run r16's sign-off.
+
+Attempt 7 put a buffer on each of the 118 release nets that feed the new
+cones (``eco1_edge_*``) and repaired the new logic to a setup margin of
+60 ps on placement parasitics. The worst path through new cells read
++51.2 ps placed and −86.6 ps after routing: the nets of the new cones
+carried about twice the estimated capacitance once routed
+(``eco1__1845_`` 14.9 to 28.2 fF, ``eco1__2022_`` 8.0 to 16.9 fF). One
+repair round on the extraction (``ECO_REPAIR=1``, 122 cells resized) and
+a routing of their 264 nets took setup to −19.9 ps in 16.4 min. By then
+release paths in the LMS unit, beside the counters, failed too:
+``lms/weight_product1[17]`` at −13.6 ps and ``lms/g_entry[9].value[36]`` at
+−10.5 ps, which had 22.0 ps in the release. Their nets were among those of
+the cells within 1 um of a new cell, routed again: the output of
+``lms/_20999_`` went from 6.2 to 13.4 fF and the 33-pin net of
+``place5090`` from 22.7 to 33.1 ps of wire delay. A second repair round
+cannot mend release paths, since it holds the release cells, and it was
+stopped.
 
 What stays open
 ===============

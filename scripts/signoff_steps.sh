@@ -2,11 +2,17 @@
 # ============================================================================
 # signoff_steps.sh : full sign-off run and the project's own checks
 # ============================================================================
+#
+# Release 1.0 is built first. Its sign-off and own checks then run beside
+# the counter ECO's layout stages, which start from its final database,
+# and the ECO's sign-off runs beside the ECO's own checks. Each step's
+# verdict goes to build/signoff-steps.txt, and the lines of the steps that
+# run side by side carry the name of their branch.
 set -uo pipefail
 
-passed=0
-failed=0
-failures=()
+mkdir -p build
+results=build/signoff-steps.txt
+: > "$results"
 
 step() {
   local name=$1
@@ -14,11 +20,10 @@ step() {
   echo "=== $name"
   local start=$SECONDS
   if "$@"; then
-    passed=$((passed + 1))
+    echo "passed $name $((SECONDS - start)) s" >> "$results"
     echo "=== $name: passed in $((SECONDS - start)) s"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAILED $name $((SECONDS - start)) s" >> "$results"
     echo "=== $name: FAILED in $((SECONDS - start)) s"
   fi
 }
@@ -27,45 +32,77 @@ step() {
 signoff_run() {
   local name=$1
   signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-8}" --record --out build/signoff/$name \
-    | tee build/signoff-$name.log
+    > build/signoff-$name.log 2>&1
+  tail -n 3 build/signoff-$name.log
   local verdict
   verdict=$(tail -n 1 build/signoff-$name.log)
   [[ $verdict == "SIGNOFF PASS"* ]]
+}
+
+# Runs a branch of steps with its name before each line of its output.
+branch() {
+  local label=$1
+  shift
+  "$@" 2>&1 | sed -u "s/^/[$label] /"
+}
+
+eco=build/eco1
+eco_views=(VIEWS_ODB=$eco/eepp/6_final.odb VIEWS_DIR=$eco/views VIEWS_KEPT=views/eco1 PAIR_DIR=$eco/pair)
+
+release_checks() {
+  step signoff           signoff_run eepp
+  step check-floorplan   make --no-print-directory check-floorplan
+  step check-final       make --no-print-directory check-final
+  step scan-sim          make --no-print-directory scan-sim
+  step reset-xcheck      make --no-print-directory reset-xcheck
+  step pair-timing       make --no-print-directory pair-timing
+  step pair-timing-fault make --no-print-directory pair-timing-fault
+}
+
+# The release branch's make checks the release stages' hashes, so the ECO
+# branch takes the release database as made (-o), and the two never write
+# one file at once.
+eco_layout() {
+  step eco1-gds   make --no-print-directory -o build/eepp/6_final.odb eco1-gds
+  step eco1-views make --no-print-directory -o build/eepp/6_final.odb views "${eco_views[@]}"
+}
+
+eco_checks() {
+  step eco1-check-floorplan   make --no-print-directory check-floorplan PLACED_ODB=$eco/eepp/6_final.odb
+  step eco1-check-final       make --no-print-directory check-final FINAL_ODB=$eco/eepp/6_final.odb
+  step eco1-scan-sim          make --no-print-directory scan-sim SCAN_ODB=$eco/eepp/6_final.odb
+  step eco1-reset-xcheck      make --no-print-directory reset-xcheck XCHECK_SOURCE=$eco/src XCHECK_DIR=$eco/reset-xcheck
+  step eco1-pair-timing       make --no-print-directory pair-timing "${eco_views[@]}"
+  step eco1-pair-timing-fault make --no-print-directory pair-timing-fault "${eco_views[@]}"
 }
 
 # ----------------------------------------------------------------------------
 # Release 1.0
 # ----------------------------------------------------------------------------
 
-step gds               make --no-print-directory gds
-step views             make --no-print-directory views
-step signoff           signoff_run eepp
-step check-floorplan   make --no-print-directory check-floorplan
-step check-final       make --no-print-directory check-final
-step scan-sim          make --no-print-directory scan-sim
-step reset-xcheck      make --no-print-directory reset-xcheck
-step pair-timing       make --no-print-directory pair-timing
-step pair-timing-fault make --no-print-directory pair-timing-fault
+step gds   make --no-print-directory gds
+step views make --no-print-directory views
 
 # ----------------------------------------------------------------------------
-# Release 1.1: the counter ECO on the release 1.0 database
+# Release 1.0 checks beside the ECO's layout (release 1.1)
 # ----------------------------------------------------------------------------
 
-eco=build/eco1
-eco_views=(VIEWS_ODB=$eco/eepp/6_final.odb VIEWS_DIR=$eco/views VIEWS_KEPT=views/eco1 PAIR_DIR=$eco/pair)
+branch release release_checks &
+branch eco1 eco_layout &
+wait
 
-step eco1-gds               make --no-print-directory eco1-gds
-step eco1-views             make --no-print-directory views "${eco_views[@]}"
-step eco1-signoff           signoff_run eepp_eco1
-step eco1-check-floorplan   make --no-print-directory check-floorplan PLACED_ODB=$eco/eepp/6_final.odb
-step eco1-check-final       make --no-print-directory check-final FINAL_ODB=$eco/eepp/6_final.odb
-step eco1-scan-sim          make --no-print-directory scan-sim SCAN_ODB=$eco/eepp/6_final.odb
-step eco1-reset-xcheck      make --no-print-directory reset-xcheck XCHECK_SOURCE=$eco/src XCHECK_DIR=$eco/reset-xcheck
-step eco1-pair-timing       make --no-print-directory pair-timing "${eco_views[@]}"
-step eco1-pair-timing-fault make --no-print-directory pair-timing-fault "${eco_views[@]}"
+# ----------------------------------------------------------------------------
+# Release 1.1: the ECO's sign-off beside its own checks
+# ----------------------------------------------------------------------------
 
+branch eco1-signoff step eco1-signoff signoff_run eepp_eco1 &
+branch eco1-checks eco_checks &
+wait
+
+passed=$(grep -c '^passed ' "$results")
+failed=$(grep -c '^FAILED ' "$results")
 if (( failed )); then
-  echo "failed steps: ${failures[*]}"
+  echo "failed steps: $(grep '^FAILED ' "$results" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 exit $(( failed > 0 ))

@@ -131,9 +131,213 @@ reason = "no register or table field reaches above bit 24 and unlisted bits are 
 [power]
 mode = "func"
 
-# ECO: the release 1.0 database, with only the counters' cones changed
+# ECO: the release 1.0 database, with only the counters' cones changed.
+# Every cell that the ECO removes is a gate of the counters' old next-state
+# logic, which the sweep of the ECO stage takes out once the counter
+# registers' D pins are cut from it (specification, section 14.2, step 3).
 [frozen]
 start  = "build/eepp/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "to be filled"
+reason = "the cells listed are the gates of the counters' old next-state logic, which the ECO removes and replaces by the resynthesised cones (specification, section 14.2)"
+# BEGIN removed cells, written by scripts/eco_except.py
+except = [
+  "core_regs._0949_",
+  "core_regs._0950_",
+  "core_regs._0951_",
+  "core_regs._0952_",
+  "core_regs._0953_",
+  "core_regs._0954_",
+  "core_regs._0955_",
+  "core_regs._0956_",
+  "core_regs._0957_",
+  "core_regs._0958_",
+  "core_regs._0959_",
+  "core_regs._0960_",
+  "core_regs._0961_",
+  "core_regs._0962_",
+  "core_regs._0963_",
+  "core_regs._0964_",
+  "core_regs._0965_",
+  "core_regs._0966_",
+  "core_regs._0967_",
+  "core_regs._0968_",
+  "core_regs._0969_",
+  "core_regs._0970_",
+  "core_regs._0971_",
+  "core_regs._0972_",
+  "core_regs._0973_",
+  "core_regs._0974_",
+  "core_regs._0975_",
+  "core_regs._0976_",
+  "core_regs._0977_",
+  "core_regs._0978_",
+  "core_regs._0979_",
+  "core_regs._0980_",
+  "core_regs._0981_",
+  "core_regs._0982_",
+  "core_regs._0983_",
+  "core_regs._0984_",
+  "core_regs._0985_",
+  "core_regs._0986_",
+  "core_regs._0994_",
+  "core_regs._0995_",
+  "core_regs._0996_",
+  "core_regs._0997_",
+  "core_regs._0998_",
+  "core_regs._0999_",
+  "core_regs._1000_",
+  "core_regs._1001_",
+  "core_regs._1002_",
+  "core_regs._1003_",
+  "core_regs._1004_",
+  "core_regs._1005_",
+  "core_regs._1006_",
+  "core_regs._1007_",
+  "core_regs._1008_",
+  "core_regs._1009_",
+  "core_regs._1010_",
+  "core_regs._1011_",
+  "core_regs._1012_",
+  "core_regs._1013_",
+  "core_regs._1014_",
+  "core_regs._1015_",
+  "core_regs._1016_",
+  "core_regs._1017_",
+  "core_regs._1018_",
+  "core_regs._1019_",
+  "core_regs._1020_",
+  "core_regs._1021_",
+  "core_regs._1022_",
+  "core_regs._1023_",
+  "core_regs._1024_",
+  "core_regs._1025_",
+  "core_regs._1026_",
+  "core_regs._1027_",
+  "core_regs._1028_",
+  "core_regs._1029_",
+  "core_regs._1030_",
+  "core_regs._1032_",
+  "core_regs._1039_",
+  "core_regs._1040_",
+  "core_regs._1041_",
+  "core_regs._1042_",
+  "core_regs._1043_",
+  "core_regs._1044_",
+  "core_regs._1045_",
+  "core_regs._1046_",
+  "core_regs._1047_",
+  "core_regs._1048_",
+  "core_regs._1049_",
+  "core_regs._1050_",
+  "core_regs._1051_",
+  "core_regs._1052_",
+  "core_regs._1053_",
+  "core_regs._1054_",
+  "core_regs._1055_",
+  "core_regs._1056_",
+  "core_regs._1057_",
+  "core_regs._1058_",
+  "core_regs._1059_",
+  "core_regs._1060_",
+  "core_regs._1061_",
+  "core_regs._1062_",
+  "core_regs._1063_",
+  "core_regs._1064_",
+  "core_regs._1065_",
+  "core_regs._1066_",
+  "core_regs._1067_",
+  "core_regs._1068_",
+  "core_regs._1069_",
+  "core_regs._1070_",
+  "core_regs._1071_",
+  "core_regs._1072_",
+  "core_regs._1073_",
+  "core_regs._1074_",
+  "core_regs._1075_",
+  "core_regs._1085_",
+  "core_regs._1086_",
+  "core_regs._1087_",
+  "core_regs._1088_",
+  "core_regs._1089_",
+  "core_regs._1090_",
+  "core_regs._1091_",
+  "core_regs._1092_",
+  "core_regs._1093_",
+  "core_regs._1094_",
+  "core_regs._1095_",
+  "core_regs._1096_",
+  "core_regs._1097_",
+  "core_regs._1098_",
+  "core_regs._1099_",
+  "core_regs._1100_",
+  "core_regs._1101_",
+  "core_regs._1103_",
+  "core_regs._1104_",
+  "core_regs._1105_",
+  "core_regs._1106_",
+  "core_regs._1107_",
+  "core_regs._1108_",
+  "core_regs._1109_",
+  "core_regs._1111_",
+  "core_regs._1112_",
+  "core_regs._1113_",
+  "core_regs._1114_",
+  "core_regs._1115_",
+  "core_regs._1116_",
+  "core_regs._1117_",
+  "core_regs._1118_",
+  "core_regs._1119_",
+  "core_regs._1120_",
+  "core_regs._1121_",
+  "core_regs._1122_",
+  "core_regs._1123_",
+  "core_regs._1135_",
+  "core_regs._1136_",
+  "core_regs._1137_",
+  "core_regs._1138_",
+  "core_regs._1139_",
+  "core_regs._1140_",
+  "core_regs._1141_",
+  "core_regs._1142_",
+  "core_regs._1143_",
+  "core_regs._1144_",
+  "core_regs._1145_",
+  "core_regs._1146_",
+  "core_regs._1147_",
+  "core_regs._1148_",
+  "core_regs._1149_",
+  "core_regs._1150_",
+  "core_regs._1151_",
+  "core_regs._1152_",
+  "core_regs._1153_",
+  "core_regs._1154_",
+  "core_regs._1155_",
+  "core_regs._1156_",
+  "core_regs._1157_",
+  "core_regs._1158_",
+  "core_regs._1159_",
+  "core_regs._1161_",
+  "core_regs._1162_",
+  "core_regs._1163_",
+  "core_regs._1164_",
+  "core_regs._1165_",
+  "core_regs._1166_",
+  "core_regs._1167_",
+  "core_regs._1168_",
+  "core_regs._1169_",
+  "core_regs._1170_",
+  "core_regs._1171_",
+  "core_regs._1172_",
+  "core_regs._1173_",
+  "core_regs._1465_",
+  "core_regs._1466_",
+  "core_regs._1467_",
+  "core_regs._1468_",
+  "core_regs._1469_",
+  "core_regs._1470_",
+  "core_regs._1471_",
+  "core_regs._1472_",
+  "core_regs._1473_",
+  "core_regs._1474_",
+]
+# END removed cells

@@ -25,8 +25,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-global_route -start_incremental
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
 
 # ----------------------------------------------------------------------------
 # Nets at the edge of the cones
@@ -177,6 +179,9 @@ dict for {name net} $touched {
   }
 }
 puts "Old cones: [llength $removed] cells removed"
+set stream [open $out/${target}_removed.txt w]
+puts $stream [join [lsort $removed] \n]
+close $stream
 
 # ----------------------------------------------------------------------------
 # New cones
@@ -200,6 +205,38 @@ foreach endpoint $eco_endpoints {
   [[register_inst $register] findITerm $pin] connect [net_of $key]
 }
 puts "New cones: [llength $added] cells added"
+
+# Each release net that now also feeds new cells reaches them through a
+# buffer of its own, so the release driver sees one more pin, not the new
+# cone's loads. In attempt 6 of run r17, without these buffers, the worst
+# path after routing began at core_regs/access_addr[1], whose QN drove
+# 18.4 fF (slew 238.9 ps at SS) into the new address decode, and setup
+# was -131.0 ps. The buffer is a new cell like the cone's, so repair may
+# size it, and global placement puts it between driver and loads.
+set edge_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set edge_count 0
+dict for {name net} $touched {
+  if {[string match eco1_* $name] || [$net getSigType] eq "CLOCK"} continue
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match core_regs/eco1_* [[$iterm getInst] getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {![llength $new_loads]} continue
+  set buffer [odb::dbInst_create $block $edge_master core_regs/eco1_edge_$edge_count]
+  set edge_net [odb::dbNet_create $block eco1_n_edge_$edge_count]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $edge_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $edge_net
+  dict set touched [$edge_net getName] $edge_net
+  lappend added $buffer
+  incr edge_count
+}
+puts "Edge buffers: $edge_count"
 
 # A new cell starts at the mean of the placed pins on its nets, and cells
 # that reach only other new cells take their neighbours' mean in turn.
@@ -243,12 +280,12 @@ foreach inst $added {
 # Only the new cells move. Legalized where their pins pull them, 893 new
 # cells filled the free sites of 5 um squares beside the counters, and
 # detailed routing then started with 30,961 violations and had 15,128 left
-# after three passes. Global placement of the new cells alone spread them
-# over 57 x 34 um, and their nets then reached 30 to 70 um (setup -628.2 ps
-# at SS after routing). So the new cells are legalized from where their
-# pins pull them, with two sites of padding on each side. In run r17 global
-# routing of this placement was still running after 26 minutes, so the
-# placement of the new cells is still open.
+# after three passes (run r17, attempt 1). Global placement with four
+# sites of padding spread them over 57 x 34 um, and their nets reached 27
+# to 70 um (setup -628.2 ps at SS after routing, attempt 3). With two
+# sites of padding, global placement of the new cells alone, every release
+# cell locked, left setup at -15.7 ps on placement parasitics without
+# repair, on a release path (attempt 5).
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -262,6 +299,7 @@ if {[llength $new_cells] != [llength $added]} {
   error "[llength $new_cells] new cells found by name, [llength $added] created"
 }
 set_placement_padding -instances $new_cells -left $padding -right $padding
+global_placement -skip_initial_place -skip_io -density 0.7 -pad_left $padding -pad_right $padding
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -285,8 +323,13 @@ unset_dont_touch [get_nets -hierarchical eco1_n*]
 puts [format "placed: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
+# Setup after routing and extraction read 115 ps or more below the
+# placement estimate on the new paths in attempt 6 of run r17 (-131.0 ps
+# routed, -15.7 ps or better placed), so the new logic is repaired to a
+# margin.
+set setup_margin 60
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 set_placement_padding -instances $new_cells -left 0 -right 0
@@ -294,12 +337,31 @@ unset_dont_touch [get_cells -hierarchical *]
 unset_dont_touch [get_nets -hierarchical *]
 puts [format "repaired: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+# The worst paths through the new cells, apart from release paths that
+# read worse on placement parasitics than after routing
+report_checks -corner ss -path_delay max -through [get_cells -hierarchical {core_regs/eco1_*}] \
+  -format end -group_path_count 5
 
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 global_connect
 check_placement -verbose
+
+# Cells and nets that repair added take the ECO's prefix, so that later
+# repair rounds and the reports know them from the release's.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] && ![string match core_regs/eco1_* $name]} {
+    $inst rename core_regs/eco1_$name
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_before $name] && ![string match eco1_* $name]} {
+    $net rename eco1_n_$name
+  }
+}
 
 # Cells that repair added or resized join the new ones.
 foreach inst [$block getInsts] {
@@ -359,14 +421,31 @@ foreach inst $added {
     }
   }
 }
+# Release nets on paths with less than 50 ps of setup slack keep their
+# wires (flow/scripts/eco_critical.tcl gives the list and the reason),
+# unless the ECO changed their pins.
+set critical [dict create]
+set stream [open $::env(ECO_CRITICAL)]
+foreach name [split [read $stream] \n] {
+  if {$name ne ""} {
+    dict set critical $name 1
+  }
+}
+close $stream
+set kept 0
 dict for {name inst} $neighbours {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    if {[dict exists $touched [$net getName]]} continue
+    if {[dict exists $critical [$net getName]]} {
+      incr kept
+      continue
+    }
     dict set touched [$net getName] $net
   }
 }
-puts "Neighbour cells within 1 um: [dict size $neighbours]"
+puts "Neighbour cells within 1 um: [dict size $neighbours]; nets of theirs kept for their slack: $kept"
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -376,66 +455,9 @@ dict for {name net} $touched {
 }
 puts "Nets routed again: [dict size $touched], $changed_nets of them with changed pins"
 
-global_route -end_incremental -congestion_report_file $out/${target}_congestion.rpt
-
-# A pin that the router reports without an access point has the wires of
-# its cell's nets taken up and routed again, up to eight times, as in the
-# release's timing ECO.
-set attempts 0
-while {1} {
-  set route_log $out/${target}_route_$attempts.log
-  if {![catch {
-    tee -file $route_log [list detailed_route -output_drc $out/${target}_drc.rpt -verbose 1]
-  } message]} break
-  incr attempts
-  set stream [open $route_log]
-  set route_text [read $stream]
-  close $stream
-  if {$attempts > 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
-    error "detailed routing stopped: $message"
-  }
-  set separator [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed routing stopped on $pin_name, whose cell is not in the database"
-  }
-  puts "Pin $pin_name has no access point: the nets of [$inst getName] are routed again (retry $attempts)"
-  global_route -start_incremental
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-}
-
-if {![design_is_routed]} {
-  error "nets are left unrouted"
-}
-check_antennas -report_file $out/${target}_antennas.rpt
-
-report_design_area
+# The placed and repaired database, with the wires of the nets above taken
+# up, is the input of the routing stage (eco_route.tcl).
+set stream [open $out/${target}_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
 write_db $out/$target.odb
-
-# ----------------------------------------------------------------------------
-# Timing after routing
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$target.spef
-read_spef -corner ss $out/$target.spef
-read_spef -corner ff $out/$target.spef
-
-puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
-  [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-  [sta::worst_slack -corner ff -min]]
-report_checks -corner ss -path_delay max -format end -group_path_count 10
-report_checks -corner ff -path_delay min -format end -group_path_count 10

@@ -1,0 +1,56 @@
+# ============================================================================
+# eco_critical.tcl : release nets whose wires the functional ECO keeps
+# ============================================================================
+
+# The ECO routes again the signal nets of the release cells beside its new
+# cells, so that the router finds access to their pins. In attempt 7 of run
+# r17 that moved the wires of release nets in the LMS unit beside the
+# counters, and two release paths that had 22 ps and more of setup slack
+# read -13.6 and -10.5 ps after routing (a net of lms/_20999_ went from
+# 6.2 to 13.4 fF). So the nets on paths with less slack than the margin
+# below keep their wires. This stage times the release database on its own
+# extraction, at SS, and lists those nets by their database names.
+
+source flow/scripts/load.tcl
+
+set out    $::env(ECO_OUT)
+set start  $::env(ECO_START)
+set margin 50.0
+
+read_db $start
+set block [ord::get_db_block]
+source $platform/setRC.tcl
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/release.spef
+read_spef -corner ss $out/release.spef
+read_spef -corner ff $out/release.spef
+
+set clock_tree_built 1
+set scan_free 1
+read_sdc flow/constraints/eepp_func.sdc
+set_propagated_clock [all_clocks]
+puts [format "release: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
+  [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
+
+# Every net whose driver lies on a path with less setup slack than the
+# margin at SS
+set critical [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack >= $margin} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} continue
+  dict set critical [$db_net getName] 1
+}
+if {![dict size $critical]} {
+  error "no release net has less than $margin ps of setup slack: the timing did not load"
+}
+
+set stream [open $out/release_critical.txt w]
+puts $stream [join [lsort [dict keys $critical]] \n]
+close $stream
+puts "Release nets with less than $margin ps of setup slack at SS: [dict size $critical]"
