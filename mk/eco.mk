@@ -103,31 +103,33 @@ $(eco_out)/5_func_place.odb: $(eco_out)/place.hash | flow/scripts/eco_functional
 	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_CRITICAL=$(eco_out)/release_critical.txt \
 	  ECO_TARGET=5_func_place && $(eco_stage)
 
-$(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
+$(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_routing.tcl \
+                      $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_route.tcl
 	export ECO_SOURCE=5_func_place ECO_TARGET=5_func && $(eco_stage)
 
-# Two repair rounds on the routed database and its extraction. A round
-# that starts with setup and hold met passes its database on unchanged.
-$(eco_out)/repair.hash: $(eco_out)/5_func.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
-	$(hash_inputs)
+# Repair rounds on the routed database and its extraction, each from the
+# one before. A round that starts with setup and hold met passes its
+# database on unchanged.
+define eco_round
+$$(eco_out)/repair_$(1).hash: $$(eco_out)/5_func$(2).odb flow/scripts/eco_repair.tcl flow/scripts/eco_routing.tcl \
+                             flow/scripts/eco_split.tcl $$(stage_common) FORCE
+	$$(hash_inputs)
 
-$(eco_out)/5_func_1.odb: $(eco_out)/repair.hash | flow/scripts/eco_route.tcl
-	export ECO_SOURCE=5_func ECO_TARGET=5_func_1 ECO_REPAIR=1 && $(eco_stage)
+$$(eco_out)/5_func_$(1).odb: $$(eco_out)/repair_$(1).hash | flow/scripts/eco_repair.tcl
+	export ECO_SOURCE=5_func$(2) ECO_TARGET=5_func_$(1) && $$(eco_stage)
+endef
+$(eval $(call eco_round,1,))
+$(eval $(call eco_round,2,_1))
+$(eval $(call eco_round,3,_2))
 
-$(eco_out)/repair_2.hash: $(eco_out)/5_func_1.odb flow/scripts/eco_route.tcl $(stage_common) FORCE
-	$(hash_inputs)
-
-$(eco_out)/5_func_2.odb: $(eco_out)/repair_2.hash | flow/scripts/eco_route.tcl
-	export ECO_SOURCE=5_func_1 ECO_TARGET=5_func_2 ECO_REPAIR=1 && $(eco_stage)
-
-$(eco_out)/final.hash: $(eco_out)/5_func_2.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
+$(eco_out)/final.hash: $(eco_out)/5_func_3.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/6_final.odb: $(eco_out)/final.hash | flow/scripts/eco_final.tcl
-	export ECO_SOURCE=5_func_2 && $(eco_stage)
+	export ECO_SOURCE=5_func_3 && $(eco_stage)
 
 eco1-gds: $(eco_out)/6_final.gds
 

@@ -62,6 +62,12 @@ Attempt  Change                                     Cone cells   Result
          that feeds the new cones and repair to a                clean in 24.0 min; setup −86.6 ps; one repair
          setup margin of 60 ps                                   round on the extraction: −19.9 ps, with release
                                                                  LMS paths at −13.6 and −10.5 ps
+8        as 7, with the release nets on paths under  1,114        routed −97.2 ps; after one repair round
+         50 ps of setup slack kept wired                         (routed and extracted by hand) −5.9 ps, TNS
+                                                                 −21.4 ps, with no release path failing
+9        as 8, with the placement repair on twice    1,149        routed −68.7 ps, but hold at FF −6.5 ps on the
+         the platform's wire resistance and                      scan enable of two LMS flops whose net was
+         capacitance, to a margin of 20 ps                       routed again; stopped
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -158,6 +164,27 @@ the cells within 1 um of a new cell, routed again: the output of
 ``place5090`` from 22.7 to 33.1 ps of wire delay. A second repair round
 cannot mend release paths, since it holds the release cells, and it was
 stopped.
+
+Attempt 8 kept the wires of every release net on a path with less than
+50 ps of setup slack (``flow/scripts/eco_critical.tcl``, 5,628 nets, 860
+of them beside new cells), unless the ECO changed its pins. After routing,
+setup at SS was −97.2 ps; one repair round took it to −5.9 ps (TNS
+−21.4 ps), all on counter paths, and no release path failed. The run's
+``make`` was stopped during that round to change the stage, so the round
+was extracted and timed by hand from its database. A second round, run by
+hand, moved the estimate only from −5.9 to −5.4 ps: with parasitics from
+the extraction, ``repair_timing`` sized cells but inserted no buffers
+(``RSZ-0075``, makeBufferedNet failed), and the worst path kept a new
+XNOR2x2 driving six loads through 24.7 fF.
+
+Attempt 9 repaired the new logic on placement parasitics with twice the
+platform's signal wire resistance and capacitance. Routed, setup read
+−68.7 ps, but hold at FF failed by 6.5 ps on the scan enable pins of
+``lms/g_entry[13].value[81]`` and ``value[91]``, whose net had been routed
+again as the net of a neighbour cell. Repair holds the release cells, so
+it cannot mend that, and the attempt was stopped. Its placement repair had
+also spent its passes on over 4,000 release endpoints that the doubled
+wire values put below the margin.
 
 What stays open
 ===============

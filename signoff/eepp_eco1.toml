@@ -341,3 +341,30 @@ except = [
   "core_regs._1474_",
 ]
 # END removed cells
+
+# ECO targets (specification, section 14.3), derived from the ECO stages'
+# own counts before each routing: the cells added are the new cones, their
+# edge buffers and the buffers of repair, the cells removed are the old
+# cones, no release cell moves or changes size, and the nets rerouted are
+# at most those whose wires the stages took up.
+[[goal]]
+figure = "cells_added"
+min    = 0
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+min    = 198
+max    = 198
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0

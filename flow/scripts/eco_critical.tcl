@@ -8,14 +8,18 @@
 # counters, and two release paths that had 22 ps and more of setup slack
 # read -13.6 and -10.5 ps after routing (a net of lms/_20999_ went from
 # 6.2 to 13.4 fF). So the nets on paths with less slack than the margin
-# below keep their wires. This stage times the release database on its own
-# extraction, at SS, and lists those nets by their database names.
+# below keep their wires. In attempt 9 the scan enable of two LMS flops
+# beside new cells, routed again, missed hold at FF by 6.5 ps, so nets on
+# paths with little hold slack keep their wires too. This stage times the
+# release database on its own extraction, at SS and FF, and lists those
+# nets by their database names.
 
 source flow/scripts/load.tcl
 
 set out    $::env(ECO_OUT)
 set start  $::env(ECO_START)
-set margin 50.0
+set margin      50.0
+set hold_margin 20.0
 
 read_db $start
 set block [ord::get_db_block]
@@ -35,11 +39,18 @@ puts [format "release: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
 # Every net whose driver lies on a path with less setup slack than the
-# margin at SS
+# margin, or less hold slack than the hold margin
 set critical [dict create]
+set setup_count 0
+set hold_count 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set slack [get_property $pin slack_max]
-  if {![string is double -strict $slack] || $slack >= $margin} continue
+  set hold  [get_property $pin slack_min]
+  set setup_critical [expr {[string is double -strict $slack] && $slack < $margin}]
+  set hold_critical  [expr {[string is double -strict $hold] && $hold < $hold_margin}]
+  if {!$setup_critical && !$hold_critical} continue
+  incr setup_count $setup_critical
+  incr hold_count $hold_critical
   set net [get_nets -quiet -of_objects $pin]
   if {![llength $net]} continue
   set db_net [sta::sta_to_db_net $net]
@@ -53,4 +64,4 @@ if {![dict size $critical]} {
 set stream [open $out/release_critical.txt w]
 puts $stream [join [lsort [dict keys $critical]] \n]
 close $stream
-puts "Release nets with less than $margin ps of setup slack at SS: [dict size $critical]"
+puts "Release nets kept: [dict size $critical] ($setup_count drivers under $margin ps of setup slack, $hold_count under $hold_margin ps of hold slack)"

@@ -311,6 +311,13 @@ detailed_placement
 # net of the release is held: its cells keep their sizes and places, and
 # only the nets inside the new cones get buffers. Pin swaps and gate clones
 # are left out, because they reconnect pins to held nets.
+# Routed, the nets of the new cones carried about twice the capacitance
+# that the platform's wire values give on placement (attempt 7 of run r17:
+# eco1__1845_ 14.9 to 28.2 fF, eco1__2022_ 8.0 to 16.9 fF), because they
+# run through the crowded area beside the counters. The estimate for this
+# repair takes twice the platform's signal wire resistance and
+# capacitance, so that buffers and sizes follow the routed loads.
+set_wire_rc -signal -resistance [expr {2 * 3.23151E-02}] -capacitance [expr {2 * 1.73323E-01}]
 estimate_parasitics -placement
 set clock_tree_built 1
 set scan_free 1
@@ -323,14 +330,34 @@ unset_dont_touch [get_nets -hierarchical eco1_n*]
 puts [format "placed: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]
 
-# Setup after routing and extraction read 115 ps or more below the
-# placement estimate on the new paths in attempt 6 of run r17 (-131.0 ps
-# routed, -15.7 ps or better placed), so the new logic is repaired to a
-# margin.
-set setup_margin 60
+# With the doubled wire values, the new logic is repaired to a margin of
+# 20 ps; the repair rounds on the extraction (eco_repair.tcl) take the rest.
+# The new cones end only at the counters' D pins. With the doubled values
+# over 4,000 release endpoints read below the margin as well (attempt 9),
+# which repair cannot change and which used up its passes, so every other
+# endpoint is set false for this repair and unset after it.
+set counter_d [get_pins -of_objects [get_cells -hierarchical {core_regs/g_counter*}] -filter "lib_pin_name == D"]
+if {[llength $counter_d] != 80} {
+  error "[llength $counter_d] counter D pins found, 80 expected"
+}
+set counter_names [dict create]
+foreach pin $counter_d {
+  dict set counter_names [get_full_name $pin] 1
+}
+set other_ends {}
+foreach pin [all_registers -data_pins] {
+  if {![dict exists $counter_names [get_full_name $pin]]} {
+    lappend other_ends $pin
+  }
+}
+set_false_path -to $other_ends
+set_false_path -to [all_outputs]
+set setup_margin 20
 repair_design -slew_margin 5
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+unset_path_exceptions -to $other_ends
+unset_path_exceptions -to [all_outputs]
 detailed_placement
 set_placement_padding -instances $new_cells -left 0 -right 0
 unset_dont_touch [get_cells -hierarchical *]
