@@ -1062,9 +1062,9 @@ source list), which keeps the module hierarchy, so the change stays inside
 The ECO stages start from the release database ``build/eepp/6_final.odb``
 and make these steps:
 
-1. The release database is timed on its own extraction at SS, and the
-   release nets on paths with less than 50 ps of setup slack are listed
-   (``flow/scripts/eco_critical.tcl``).
+1. The release database is timed on its own extraction at SS and FF, and
+   the release nets on paths with less than 50 ps of setup slack or less
+   than 20 ps of hold slack are listed (``flow/scripts/eco_critical.tcl``).
 2. The fillers are removed (``flow/scripts/eco_functional.tcl`` from here
    to step 8).
 3. The D pins of the 80 counter registers are cut loose, and every cell of
@@ -1077,16 +1077,17 @@ and make these steps:
    prefix ``eco1_``.
 5. Each release net that now feeds new cells reaches them through a buffer
    of its own (``eco1_edge_*``), so its driver sees one more pin and not
-   the new loads.
+   the new loads, and every net that a new cell reaches is a new net.
 6. Each new cell starts at the mean place of the placed pins on its nets.
    The new cells alone are then placed globally (target density 0.7, two
    sites of padding on each side) and legalized, with every other cell
    locked.
-7. The new logic is repaired on placement parasitics (``repair_design``
-   and ``repair_timing`` to a setup margin of 60 ps) with every release
-   cell and net held, so that only the new cells are sized and buffers go
-   only on the nets inside the new cones. Cells and nets that repair adds
-   get the prefix ``eco1_`` too.
+7. The new logic is repaired on placement parasitics, with twice the
+   platform's signal wire resistance and capacitance, to a setup margin of
+   20 ps at the counters' D pins (``repair_design`` and ``repair_timing``),
+   with every release cell and net held, so that only the new cells are
+   sized and buffers go only on the nets inside the new cones. Cells and
+   nets that repair adds get the prefix ``eco1_`` too.
 8. The wires of the nets of the new cells, of the nets that lost a pin,
    and of the signal nets of every cell within 1 um of a new cell are
    taken up, except clock nets and the nets of step 1 whose pins did not
@@ -1095,10 +1096,15 @@ and make these steps:
    without wires: global routing with the release's layer adjustments,
    which leaves the wired nets as they are, then detailed routing, and
    extracts the result (``5_func.odb``).
-10. Two repair rounds on the extraction (``5_func_1.odb``, ``5_func_2.odb``)
-    size and buffer the new logic again, with the release cells and nets
-    held, and route the nets of the cells that they change. A round that
-    starts with setup and hold met passes its database on unchanged.
+10. Three repair rounds on the extraction (``flow/scripts/eco_repair.tcl``;
+    ``5_func_1.odb`` to ``5_func_3.odb``) size the new logic to a setup
+    margin of 20 ps, with the release cells and nets held. On the worst
+    path to each counter still below the margin, a new gate with three
+    loads or more moves its loads with slack behind a buffer, or, where
+    all are near-critical, a copy of the gate beside it takes them
+    (``flow/scripts/eco_split.tcl``). The nets of the cells that a round
+    changes are routed again and extracted. A round that starts with
+    setup and hold met passes its database on unchanged.
 11. Fillers are placed again (``flow/scripts/eco_final.tcl``).
 
 Registers, scan chains and the clock tree are not changed. The counters'

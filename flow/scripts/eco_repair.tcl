@@ -61,19 +61,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffering is left to eco_split.tcl: on the extraction repair_timing's
+# buffer moves failed (RSZ-0075) in every round, and in round 2 of attempt
+# 10 one stopped the stage (RSZ-0074, no tree from global routes for a net
+# whose loads round 1 had moved).
+#
+# Routing the changed nets took back up to 38 ps of what a round's repair
+# reached on the extraction with unrouted new nets (attempt 10, round 1:
+# +9.3 ps repaired, -29.3 ps routed), so a round repairs to a margin.
+set setup_margin 20
+
 # As in the release's timing ECO, incremental global routing follows the
 # changes that repair makes (without it, a Vt swap in repair_timing
 # stopped OpenROAD with a segmentation fault in the router's callback).
 global_route -start_incremental
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 \
-  -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 \
+  -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 source flow/scripts/eco_split.tcl
 set split [eco_split_loads $target]
 puts "Loads split behind buffers: $split"
 if {$split} {
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_iterations 30 \
-    -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 \
+    -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
 }
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement

@@ -6,16 +6,16 @@
 # inserts no buffers (RSZ-0075, makeBufferedNet failed, in attempt 8 of run
 # r17), and sizing left the worst counter paths a few ps short: on them a
 # new gate drove five or six loads through about 25 fF. So on the worst
-# path to each failing counter, a new gate with three loads or more keeps
-# the load that the path takes and every load with less than 40 ps of
-# setup slack, and its other loads, if they are new cells and two or more,
-# move behind a buffer of their own, placed at their mean. Where every
-# other load is near-critical too (attempt 10: a new XNOR2x2 of the shared
-# subtractor drove five counter paths with 2.6 to 16.0 ps of slack through
-# 26.0 fF), the gate is cloned instead, and the clone takes those loads.
-# Returns the number of buffers and clones.
+# path to each counter below the round's setup margin, a new gate with
+# three loads or more keeps the load that the path takes and every load
+# with less than 40 ps of setup slack, and its other loads, if they are
+# new cells and two or more, move behind a buffer of their own, placed at
+# their mean. Where every other load is near-critical too (attempt 10: a
+# new XNOR2x2 of the shared subtractor drove five counter paths with 2.6
+# to 16.0 ps of slack through 26.0 fF), the gate is cloned instead, and
+# the clone takes those loads. Returns the number of buffers and clones.
 proc eco_split_loads {target} {
-  global block
+  global block setup_margin
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
   set count 0
   set done [dict create]
@@ -25,7 +25,7 @@ proc eco_split_loads {target} {
   }
   foreach end_pin $counter_d {
     set slack [get_property $end_pin slack_max]
-    if {![string is double -strict $slack] || $slack >= 0} continue
+    if {![string is double -strict $slack] || $slack >= $setup_margin} continue
     set path [lindex [find_timing_paths -path_delay max -to $end_pin -group_path_count 1 -corner ss] 0]
     set pins {}
     foreach point [get_property $path points] {
@@ -89,8 +89,10 @@ proc eco_split_loads {target} {
   return $count
 }
 
-# Copies the gate of driver_iterm, joins the copy's inputs to the gate's
-# input nets, and moves the given load pins to the copy's output.
+# Copies the gate of driver_iterm beside it, joins the copy's inputs to the
+# gate's input nets, and moves the given load pins to the copy's output.
+# Placed at its loads' mean in attempt 10, a clone of an XNOR2x2 lengthened
+# the net of the AO21x1 that drove both (13.0 fF, slew 140.8 ps at SS).
 proc eco_clone_driver {target driver_iterm loads count} {
   global block
   set inst [$driver_iterm getInst]
@@ -103,17 +105,13 @@ proc eco_clone_driver {target driver_iterm loads count} {
       [$clone findITerm [[$iterm getMTerm] getName]] connect $net
     }
   }
-  set sum_x 0
-  set sum_y 0
   foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
     $iterm disconnect
     $iterm connect $new_net
   }
   [$clone findITerm [[$driver_iterm getMTerm] getName]] connect $new_net
-  $clone setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] x y
+  $clone setLocation $x $y
   $clone setPlacementStatus PLACED
   puts [format "  clone %-40s %d loads behind %s" [[$driver_iterm getNet] getName] [llength $loads] [$clone getName]]
 }
