@@ -1114,26 +1114,35 @@ scan order, the clock gates and their enable logic are release 1.0's.
 ----------------
 
 The targets are derived from the patched netlist and the release
-database before the ECO is routed. The cone script gives the new cells,
-the cut and sweep of step 2 the removed ones, and the repair of step 5
-the buffers that join them. The figures below are those of the cone of
-991 cells, as the ECO stage printed them before routing in attempt 4 of
-run r17.
+database by the ECO stages' own counts, each printed before the stage's
+routing: the cone script gives the new cells, the edge buffers and the
+repair of step 7 the cells that join them, the cut and sweep of step 3
+the removed ones, and steps 8 and 10 the nets whose wires are taken up.
+A repair round adds its split buffers and gate copies. The figures below
+are those of attempt 10 of run r17 with its first repair round, the
+database that the ECO's sign-off was last run on.
 
 ==========================  ==========  ==========================================
 Figure                      Target      Derivation
 ==========================  ==========  ==========================================
-cells added                 1,013       991 cells of the new cones and 22 buffers
-                                        that repair added
-cells removed               198         old cone cells, repair buffers included
+cells added                 1,163       991 cells of the new cones, 118 edge
+                                        buffers, 40 buffers of the placement
+                                        repair and 14 buffers and gate copies of
+                                        repair round 1
+cells removed               198         old cone cells
 cells moved                 0           every cell that the patch does not touch
-nets rerouted               5,100       1,159 nets with changed pins and the
-                                        signal nets of the 3,393 cells within
-                                        1 um of a new cell
+cells resized               0           every release cell
+nets rerouted               at most     5,774 nets taken up before the first
+                            5,980       routing (1,295 with changed pins, the
+                                        rest the nets of cells within 1 um of a
+                                        new cell) and 206 taken up by round 1
 ==========================  ==========  ==========================================
 
-``signoff/eepp_eco1.toml`` is to hold these targets as goals, with the
-locked limits of release 1.0 unchanged, and a frozen table that keeps
-ports, pins, pin order, outline, clock tree and placement from the release
-database. No ECO database has met setup yet (run r17), so the goals and
-the frozen table's list of removed cells are not yet written there.
+A net counts as rerouted when its wires differ from the release's, so a
+net that the router routes again the same way does not count, and the
+target for nets is a bound. ``signoff/eepp_eco1.toml`` holds these
+targets as goals, with the locked limits of release 1.0 unchanged, and a
+frozen table that keeps ports, pins, pin order, outline, clock tree and
+placement from the release database, with the 198 removed cells listed as
+its exceptions (``scripts/eco_except.py`` writes the list from the ECO
+stage's ``5_func_place_removed.txt``).

@@ -68,6 +68,11 @@ Attempt  Change                                     Cone cells   Result
 9        as 8, with the placement repair on twice    1,149        routed −68.7 ps, but hold at FF −6.5 ps on the
          the platform's wire resistance and                      scan enable of two LMS flops whose net was
          capacitance, to a margin of 20 ps                       routed again; stopped
+10       as 9, with the placement repair focused on  1,149        routed −23.5 ps, hold +3.9 ps; repair rounds
+         the counters' D pins, release nets under                on the extraction: round 1 −2.6 ps, round 2
+         20 ps of hold slack kept wired too, and                 −11.9 ps, round 3 stopped (ODB-0373)
+         three repair rounds that split loads or
+         clone gates
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -185,6 +190,35 @@ again as the net of a neighbour cell. Repair holds the release cells, so
 it cannot mend that, and the attempt was stopped. Its placement repair had
 also spent its passes on over 4,000 release endpoints that the doubled
 wire values put below the margin.
+
+Attempt 10 focused the placement repair on the counters' D pins (every
+other endpoint set false for that repair, and unset after it), kept the
+wires of release nets on paths with less than 20 ps of hold slack as well
+(12,215 nets kept in all, 1,654 of them beside new cells), and routed
+5,774 nets. Routed and extracted, setup at SS was −23.5 ps (TNS
+−84.2 ps) and hold at FF +3.9 ps, with no release path failing. The repair
+rounds (``flow/scripts/eco_repair.tcl``) then ran as follows:
+
+- Round 1 sized the new logic, split the loads of 14 new gates on the
+  worst counter paths behind buffers or gate copies
+  (``flow/scripts/eco_split.tcl``) and routed their 206 nets: −2.6 ps,
+  TNS −7.1 ps, hold +3.9 ps. This round ran with ``repair_timing``'s
+  buffer moves still in, which inserted no buffer (``RSZ-0075``); the
+  script now leaves them out.
+- Round 2 split or copied 11 more gates, and setup read −11.9 ps after
+  routing (TNS −22.6 ps): a buffer that round 1 had put in front of loads
+  with 40 ps of slack was on the worst path, with a copy of it behind.
+  Splitting on the slack before routing does not converge.
+- Round 3 stopped on ``ODB-0373``: a gate that it copied had an input on
+  a held release net. The stage now skips such gates.
+
+The gate copies placed at their loads' mean lengthened their input nets
+in a first try of round 1 (−29.3 ps), so copies now sit beside their gate.
+
+The final database of the ECO's sign-off run below was written by
+``flow/scripts/eco_final.tcl`` from round 1's database by hand
+(``ECO_SOURCE=5_func_1``), not by ``make``, since rounds 2 and 3 were
+worse or stopped.
 
 What stays open
 ===============

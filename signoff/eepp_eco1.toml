@@ -344,13 +344,14 @@ except = [
 
 # ECO targets (specification, section 14.3), derived from the ECO stages'
 # own counts before each routing: the cells added are the new cones, their
-# edge buffers and the buffers of repair, the cells removed are the old
-# cones, no release cell moves or changes size, and the nets rerouted are
-# at most those whose wires the stages took up.
+# edge buffers, the buffers of the placement repair and the buffers and
+# gate copies of the repair rounds; the cells removed are the old cones; no
+# release cell moves or changes size; and the nets rerouted are at most
+# those whose wires the stages took up.
 [[goal]]
 figure = "cells_added"
-min    = 0
-max    = 0
+min    = 1163
+max    = 1163
 
 [[goal]]
 figure = "cells_removed"
@@ -367,4 +368,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 5980

@@ -59,8 +59,7 @@ proc eco_split_loads {target} {
           if {![string match core_regs/eco1_* [get_full_name [get_cells -of_objects $load]]]} continue
           lappend others [sta::sta_to_db_pin $load]
         }
-        if {[llength $others] >= 2} {
-          eco_clone_driver $target [sta::sta_to_db_pin $driver] $others $count
+        if {[llength $others] >= 2 && [eco_clone_driver $target [sta::sta_to_db_pin $driver] $others $count]} {
           incr count
         }
         continue
@@ -96,6 +95,14 @@ proc eco_split_loads {target} {
 proc eco_clone_driver {target driver_iterm loads count} {
   global block
   set inst [$driver_iterm getInst]
+  # A gate with a held input net is not copied: the copy could not be
+  # joined to it (ODB-0373 stopped round 3 of attempt 10 on one).
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net isDoNotTouch]} {
+      return 0
+    }
+  }
   set clone [odb::dbInst_create $block [$inst getMaster] core_regs/eco1_clone_${target}_$count]
   set new_net [odb::dbNet_create $block eco1_n_clone_${target}_$count]
   foreach iterm [$inst getITerms] {
@@ -114,4 +121,5 @@ proc eco_clone_driver {target driver_iterm loads count} {
   $clone setLocation $x $y
   $clone setPlacementStatus PLACED
   puts [format "  clone %-40s %d loads behind %s" [[$driver_iterm getNet] getName] [llength $loads] [$clone getName]]
+  return 1
 }

@@ -50,13 +50,15 @@ figures below are run r16's, and every one equals that of run r15.
 
 **Release 1.1 is not made yet.** It changes the counter write from a clear
 to a subtraction (specification, section 8.1) as a functional ECO of
-release 1.0 (section 14). The patch, its bench and model, and the ECO
-scripts are in place, and the patched bench passes. No ECO database meets
-setup yet. Two attempts routed clean and missed setup at SS by 421.7 ps,
-through the late count events (the RTL now lets them only select), and
-by 628.2 ps, with the new cells spread too far. Placed compactly, the new
-cells crowd the router ([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)).
-The ECO's sign-off (`signoff/eepp_eco1.toml`) has not run on a layout.
+release 1.0 (section 14). The patch, its bench and model, the ECO stages
+and the ECO's sign-off configuration (`signoff/eepp_eco1.toml`, with its
+goals and frozen table) are in place, and the patched bench passes. No ECO
+database meets setup yet: the best, attempt 10 of run r17 after one repair
+round on its extraction, misses setup at SS by 2.6 ps (TNS −7.1 ps) on
+counter paths, with hold at FF +3.9 ps and every release path met. Its
+second round ended at −11.9 ps and its third stopped on an error that the
+stage now avoids ([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)).
+The release run of release 1.1 has not run.
 
 ## Targets and results
 
@@ -187,11 +189,16 @@ checked on the same build with
 
 After release 1.0, `make signoff` goes on with the counter ECO: the
 patched copy and its synthesis (`make eco-source`, `make eco-synth`), the
-ECO stage on the release 1.0 database and its fillers (`make eco1`), its
-GDS (`make eco1-gds`), its views into `build/eco1/views`, `signoff run
+ECO stages on the release 1.0 database (`make eco1`: the list of release
+nets that keep their wires, placement and repair of the new cones, their
+routing, three repair rounds on the extraction and the fillers), its GDS
+(`make eco1-gds`), its views into `build/eco1/views`, `signoff run
 signoff/eepp_eco1.toml --record`, and the own checks on the ECO database
-and the patched RTL. Until an ECO database meets setup these steps fail,
-so `make signoff` fails after the release 1.0 steps have passed.
+and the patched RTL. The release 1.0 sign-off and own checks run beside
+the ECO's layout stages, and the ECO's sign-off beside its own checks;
+`build/signoff-steps.txt` holds each step's verdict. Until an ECO database
+meets setup these steps fail, so `make signoff` fails after the release
+1.0 steps have passed.
 
 | Target                  | Check                                                             |
 |-------------------------|-------------------------------------------------------------------|
