@@ -220,12 +220,62 @@ The final database of the ECO's sign-off run below was written by
 (``ECO_SOURCE=5_func_1``), not by ``make``, since rounds 2 and 3 were
 worse or stopped.
 
+Sign-off of attempt 10
+======================
+
+``signoff run signoff/eepp_eco1.toml --only frozen,goals,equiv,structure,
+placement,macros,grid,routing,corners,parasitics,slack,clocks,electrical
+-j 8`` ran on the final database of attempt 10 after round 1 (fillers by
+``eco_final.tcl``, as above). It gave ``SIGNOFF FAIL``: 10 checks passed,
+and slack, electrical and goals failed.
+
+=============  =======  =====================================================
+Check          Result   Items
+=============  =======  =====================================================
+frozen         pass     7 of 7: ports, pins, pin order, outline and clock tree
+                        unchanged; placement with the 198 removed cells as its
+                        exceptions
+equiv          pass     6 of 6, against the resynthesised netlist of the
+                        patched RTL, with ``scan_en`` = 0
+structure      pass     7 of 7
+placement      pass     4 of 4
+macros         pass     11 of 11
+grid           pass     7 of 7
+routing        pass     6 of 6
+corners        pass     11 of 11
+parasitics     pass     3 of 3
+clocks         pass     16 of 16
+slack          fail     35 of 36: setup in func mode at SS −2.6 ps, from
+                        ``core_regs/access_addr[4]`` to
+                        ``g_counter[4].value[0]``; 4 of 22,163 endpoints miss,
+                        by 7.1 ps in all. Hold +3.9 ps.
+electrical     fail     11 of 13: slew at SS in both modes, 23 pins over the
+                        320 ps limit, worst ``core_regs/eco1_edge_115/A``
+                        (344.5 ps) and ``core_regs/_1430_/B`` (343.0 ps)
+goals          error    8 of 10: every ECO goal passed (cells added 1,163,
+                        removed 198, moved 0, resized 0, nets rerouted 5,643
+                        against at most 5,980) and the die area; the two bench
+                        goals had no figure, since the bench was left out of
+                        this run
+=============  =======  =====================================================
+
+The slew misses are on release nets that gained an edge buffer: global
+placement had put the buffers between driver and loads, so the release
+driver's net grew a long branch. The stage now puts each edge buffer back
+beside its driver before legalization (attempt 11). The sign-off's setup
+figure equals the stage's own (−2.6 ps). The bench, coverage, mutants,
+gate simulation, RTL comparison, crossings, power, IR drop, DRC, LVS,
+constraints checks, rebuilt views, faults and record were not run on
+this database, and no views of it were built.
+
 What stays open
 ===============
 
-- No ECO database meets setup yet, so the ECO's sign-off, its views and
-  the release run of release 1.1 have not run.
-- The ECO targets of specification section 14.3 are those that attempt 4
-  printed before routing. A change of placement or cone changes them.
-- ``signoff/eepp_eco1.toml`` has no goals and an empty frozen ``except``
-  list yet, because no ECO database has been judged.
+- No ECO database meets setup and the slew limit yet, so the ECO's full
+  sign-off, its views and the release run of release 1.1 have not run.
+- The repair rounds do not converge: load splitting and gate copies judged
+  on the extraction before their nets are routed gained 10 to 40 ps less
+  than estimated, and round 2 of attempt 10 lost 9.3 ps.
+- The goals of ``signoff/eepp_eco1.toml`` are the targets of attempt 10
+  with its first repair round (specification, section 14.3). Another
+  attempt changes the cells added and the nets rerouted.

@@ -215,6 +215,7 @@ puts "New cones: [llength $added] cells added"
 # size it, and global placement puts it between driver and loads.
 set edge_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set edge_count 0
+set edge_buffers {}
 dict for {name net} $touched {
   if {[string match eco1_* $name] || [$net getSigType] eq "CLOCK"} continue
   set new_loads {}
@@ -234,6 +235,7 @@ dict for {name net} $touched {
   [$buffer findITerm Y] connect $edge_net
   dict set touched [$edge_net getName] $edge_net
   lappend added $buffer
+  lappend edge_buffers [list $buffer [driver_inst $net]]
   incr edge_count
 }
 puts "Edge buffers: $edge_count"
@@ -300,6 +302,19 @@ if {[llength $new_cells] != [llength $added]} {
 }
 set_placement_padding -instances $new_cells -left $padding -right $padding
 global_placement -skip_initial_place -skip_io -density 0.7 -pad_left $padding -pad_right $padding
+
+# Each edge buffer goes back beside the release cell that drives it, so
+# that the release net gains only a short stub and the buffer drives the
+# long wire to the new cones. Placed by global placement between driver
+# and loads, the buffers lengthened release nets: 23 pins missed the slew
+# limit at SS in sign-off (attempt 10, up to 344.5 ps against 320 ps at
+# core_regs/eco1_edge_115/A).
+foreach entry $edge_buffers {
+  lassign $entry buffer driver
+  if {$driver eq "NULL"} continue
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

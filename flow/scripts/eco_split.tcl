@@ -8,12 +8,14 @@
 # new gate drove five or six loads through about 25 fF. So on the worst
 # path to each counter below the round's setup margin, a new gate with
 # three loads or more keeps the load that the path takes and every load
-# with less than 40 ps of setup slack, and its other loads, if they are
-# new cells and two or more, move behind a buffer of their own, placed at
-# their mean. Where every other load is near-critical too (attempt 10: a
-# new XNOR2x2 of the shared subtractor drove five counter paths with 2.6
-# to 16.0 ps of slack through 26.0 fF), the gate is cloned instead, and
-# the clone takes those loads. Returns the number of buffers and clones.
+# with less than 60 ps of setup slack (40 ps in attempt 10, where loads
+# moved with 40 ps became critical once routed), and its other loads, if
+# they are new cells and two or more, move behind a buffer of their own,
+# placed at their mean. Where every other load is near-critical too
+# (attempt 10: a new XNOR2x2 of the shared subtractor drove five counter
+# paths with 2.6 to 16.0 ps of slack through 26.0 fF), the gate is cloned
+# instead, and the clone takes those loads. Returns the number of buffers
+# and clones.
 proc eco_split_loads {target} {
   global block setup_margin
   set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
@@ -34,7 +36,11 @@ proc eco_split_loads {target} {
     for {set index 0} {$index < [llength $pins] - 1} {incr index} {
       set driver [lindex $pins $index]
       if {[get_property $driver direction] ne "output"} continue
-      if {![string match core_regs/eco1_* [get_full_name [get_cells -of_objects $driver]]]} continue
+      set driver_name [get_full_name [get_cells -of_objects $driver]]
+      if {![string match core_regs/eco1_* $driver_name]} continue
+      # A buffer or copy that a round added is not split again: in round 2
+      # of attempt 10 a copy of a split buffer ended on the worst path.
+      if {[string match core_regs/eco1_split_* $driver_name] || [string match core_regs/eco1_clone_* $driver_name]} continue
       set net [get_nets -of_objects $driver]
       set net_name [get_full_name $net]
       if {[dict exists $done $net_name]} continue
@@ -47,7 +53,7 @@ proc eco_split_loads {target} {
         if {[get_full_name $load] eq $next_name} continue
         if {![string match core_regs/eco1_* [get_full_name [get_cells -of_objects $load]]]} continue
         set load_slack [get_property $load slack_max]
-        if {![string is double -strict $load_slack] || $load_slack < 40.0} continue
+        if {![string is double -strict $load_slack] || $load_slack < 60.0} continue
         lappend moved [sta::sta_to_db_pin $load]
       }
       if {[llength $moved] < 2} {

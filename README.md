@@ -53,12 +53,16 @@ to a subtraction (specification, section 8.1) as a functional ECO of
 release 1.0 (section 14). The patch, its bench and model, the ECO stages
 and the ECO's sign-off configuration (`signoff/eepp_eco1.toml`, with its
 goals and frozen table) are in place, and the patched bench passes. No ECO
-database meets setup yet: the best, attempt 10 of run r17 after one repair
-round on its extraction, misses setup at SS by 2.6 ps (TNS −7.1 ps) on
-counter paths, with hold at FF +3.9 ps and every release path met. Its
-second round ended at −11.9 ps and its third stopped on an error that the
-stage now avoids ([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)).
-The release run of release 1.1 has not run.
+database meets the targets yet. The best, attempt 10 of run r17 after one
+repair round on its extraction, misses setup at SS by 2.6 ps on 4 counter
+endpoints, and 23 pins of release nets that gained an edge buffer miss
+the slew limit at SS (up to 344.5 ps against 320 ps). On that database
+the sign-off command passed frozen (with the 198 removed cells as
+exceptions), equivalence against the resynthesised netlist, the ECO goals,
+routing, clocks and six more checks; the bench, DRC, LVS, IR drop, views
+and the rest were not run on it
+([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). The release run of
+release 1.1 has not run.
 
 ## Targets and results
 
