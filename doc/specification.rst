@@ -1080,8 +1080,9 @@ and make these steps:
    the new loads, and every net that a new cell reaches is a new net.
 6. Each new cell starts at the mean place of the placed pins on its nets.
    The new cells alone are then placed globally (target density 0.7, two
-   sites of padding on each side) and legalized, with every other cell
-   locked.
+   sites of padding on each side), the edge buffers are put back beside
+   their release drivers, and the new cells are legalized, with every
+   other cell locked.
 7. The new logic is repaired on placement parasitics, with twice the
    platform's signal wire resistance and capacitance, to a setup margin of
    20 ps at the counters' D pins (``repair_design`` and ``repair_timing``),
@@ -1100,9 +1101,10 @@ and make these steps:
     ``5_func_1.odb`` to ``5_func_3.odb``) size the new logic to a setup
     margin of 20 ps, with the release cells and nets held. On the worst
     path to each counter still below the margin, a new gate with three
-    loads or more moves its loads with slack behind a buffer, or, where
-    all are near-critical, a copy of the gate beside it takes them
-    (``flow/scripts/eco_split.tcl``). The nets of the cells that a round
+    loads or more moves its loads with 60 ps of slack or more behind a
+    buffer, or, where all are near-critical, a copy of the gate beside it
+    takes them (``flow/scripts/eco_split.tcl``). Buffers and copies that a
+    round added are not split again. The nets of the cells that a round
     changes are routed again and extracted. A round that starts with
     setup and hold met passes its database on unchanged.
 11. Fillers are placed again (``flow/scripts/eco_final.tcl``).
