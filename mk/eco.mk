@@ -145,3 +145,16 @@ $(eco_out)/6_final.gds: $(eco_out)/6_final.odb
 
 eco-bench: $(eco_src)/design.json
 	signoff run signoff/eepp_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-eco1-bench
+
+# ----------------------------------------------------------------------------
+# Picture of the ECO's area
+# ----------------------------------------------------------------------------
+
+.PHONY: eco1-image
+
+eco1-image: $(eco_out)/eco1_routed.png
+
+$(eco_out)/eco1_routed.png: flow/scripts/eco_image.tcl $(eco_out)/6_final.odb
+	mkdir -p $(eco_out)/logs
+	IMAGE_DB=$(eco_out)/6_final.odb IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen timeout 600 \
+	  $(OPENROAD) -gui -no_init -log $(eco_out)/logs/eco1_image.log $< < /dev/null

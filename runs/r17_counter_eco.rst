@@ -268,6 +268,19 @@ gate simulation, RTL comparison, crossings, power, IR drop, DRC, LVS,
 constraints checks, rebuilt views, faults and record were not run on
 this database, and no views of it were built.
 
+Picture
+=======
+
+``doc/images/eco1_attempt10.png`` shows the area of the ECO on the final
+database of attempt 10 after round 1, as ``flow/scripts/eco_image.tcl``
+draws it (``make eco1-image`` on that database): the 1,163 new cells in
+red, the 80 counter registers in yellow and the other cells of
+``core_regs`` in cyan, without wires. The counters lie in a band at the
+top, the access registers along the bottom edge, and the new cones
+spread over the area between them, since their inputs come from both.
+
+.. image:: ../doc/images/eco1_attempt10.png
+
 What stays open
 ===============
 
