@@ -57,6 +57,31 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} continue
   dict set critical [$db_net getName] 1
 }
+# Nets whose slew at SS lies within 100 ps of the 320 ps limit keep their
+# wires too: routed again beside new cells, release scan and LMS nets
+# missed the limit by up to 14.2 ps in attempt 11, though the release met
+# it everywhere. The net of lms/g_entry[31].value[54] QN went from 228.4
+# to 331.4 ps at SS, and that of lms/g_entry[22].value[26] SI from 279.2
+# to 334.2 ps. The design's limit is tightened to 220 ps for this session
+# alone, and the pins that then fail are read from the report.
+set_max_transition 220 [current_design]
+tee -quiet -variable report {report_check_types -max_slew -violators -corner ss}
+set slew_count 0
+foreach line [split $report \n] {
+  if {![regexp {^(\S+)\s+220\.00\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    error "slew report names $pin_name, which is not a pin"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] eq "CLOCK"} continue
+  dict set critical [$db_net getName] 1
+  incr slew_count
+}
+puts "Pins within 100 ps of the slew limit at SS: $slew_count"
+
 if {![dict size $critical]} {
   error "no release net has less than $margin ps of setup slack: the timing did not load"
 }
@@ -64,4 +89,4 @@ if {![dict size $critical]} {
 set stream [open $out/release_critical.txt w]
 puts $stream [join [lsort [dict keys $critical]] \n]
 close $stream
-puts "Release nets kept: [dict size $critical] ($setup_count drivers under $margin ps of setup slack, $hold_count under $hold_margin ps of hold slack)"
+puts "Release nets kept: [dict size $critical] ($setup_count drivers under $margin ps of setup slack, $hold_count under $hold_margin ps of hold slack, $slew_count pins within 100 ps of the slew limit)"
