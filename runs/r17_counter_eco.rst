@@ -73,6 +73,10 @@ Attempt  Change                                     Cone cells   Result
          20 ps of hold slack kept wired too, and                 −11.9 ps, round 3 stopped (ODB-0373)
          three repair rounds that split loads or
          clone gates
+11       as 10, with the edge buffers put back    1,143        routed −17.6 ps, hold +4.2 ps, 13 release pins
+         beside their drivers and load splitting                 over the slew limit at SS; round 1 stopped on
+         at 60 ps of slack                                       DRT-1231, its retry began with 28,231
+                                                                 violations; stopped
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -268,6 +272,24 @@ gate simulation, RTL comparison, crossings, power, IR drop, DRC, LVS,
 constraints checks, rebuilt views, faults and record were not run on
 this database, and no views of it were built.
 
+Attempt 11 put each edge buffer back beside its release driver after
+global placement, moved only loads with 60 ps of slack in load splitting,
+and never split a round's own buffers or copies. Routed and extracted,
+setup at SS was −17.6 ps (TNS −61.7 ps) and hold at FF +4.2 ps. A check of
+slews at SS on the stage's own extraction (``report_check_types
+-max_slew``) found no edge buffer pin over the limit, but 13 release pins
+in the LMS unit over it, up to 334.2 ps at ``lms/g_entry[22].value[26]``
+SI. The same check on the release database found none: the net of
+``lms/g_entry[31].value[54]`` QN, routed again as a neighbour's net, went
+from 228.4 to 331.4 ps. ``flow/scripts/eco_critical.tcl`` now also keeps
+the wires of release nets within 100 ps of the slew limit at SS (682 pins,
+102 more nets); that list was checked on the release database, but no ECO
+has run with it yet. Round 1 of attempt 11 repaired to +8.9 ps on its
+estimate, and its detailed routing stopped on ``DRT-1231`` at
+``lms/g_entry[8].value[43]`` D, an untouched flop. The stage's retry,
+which takes up that cell's nets and routes again, began with 28,231
+violations, as in attempt 2, and the attempt was stopped to land the work.
+
 Picture
 =======
 
@@ -289,6 +311,9 @@ What stays open
 - The repair rounds do not converge: load splitting and gate copies judged
   on the extraction before their nets are routed gained 10 to 40 ps less
   than estimated, and round 2 of attempt 10 lost 9.3 ps.
+- The retry after ``DRT-1231`` does not work in the ECO stages: both times
+  it ran (attempts 2 and 11) detailed routing began again with about
+  30,000 violations.
 - The goals of ``signoff/eepp_eco1.toml`` are the targets of attempt 10
   with its first repair round (specification, section 14.3). Another
   attempt changes the cells added and the nets rerouted.

@@ -61,8 +61,11 @@ the sign-off command passed frozen (with the 198 removed cells as
 exceptions), equivalence against the resynthesised netlist, the ECO goals,
 routing, clocks and six more checks; the bench, DRC, LVS, IR drop, views
 and the rest were not run on it
-([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). The release run of
-release 1.1 has not run.
+([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). Attempt 11, with
+the edge buffers beside their drivers, routed to −17.6 ps before repair,
+but neighbour nets routed again put 13 release pins over the slew limit,
+and its first repair round stopped on a router error (DRT-1231). The
+release run of release 1.1 has not run.
 
 ## Targets and results
 
