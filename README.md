@@ -232,7 +232,8 @@ of release 1.0, and run r16 built them again equal. The integration notes
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make eco`, `make final`, `make gds`, `make
-views`, `make bench`, `make model`, `make vectors`, `make clean`. A stage
+views`, `make bench`, `make model`, `make vectors`, `make eco1-image`
+(the picture of the counter ECO's area), `make clean`. A stage
 runs again only when the content of its inputs changes, so a fresh
 checkout reuses a build folder whose stages match it. `THREADS` (default
 8) sets the threads of every layout stage, and runs repeat exactly at a
