@@ -62,7 +62,7 @@ foreach pin [get_pins -hierarchical -filter "direction == output" *] {
 # missed the limit by up to 14.2 ps in attempt 11, though the release met
 # it everywhere. The net of lms/g_entry[31].value[54] QN went from 228.4
 # to 331.4 ps at SS, and that of lms/g_entry[22].value[26] SI from 279.2
-# to 334.2 ps. The design's limit is tightened to 220 ps for this session
+# to 334.2 ps. The design's limit is tightened to 220 ps in this stage
 # alone, and the pins that then fail are read from the report.
 set_max_transition 220 [current_design]
 tee -quiet -variable report {report_check_types -max_slew -violators -corner ss}
