@@ -303,6 +303,16 @@ spread over the area between them, since their inputs come from both.
 
 .. image:: ../doc/images/eco1_attempt10.png
 
+Release 1.0 from a clean clone
+==============================
+
+To start the release run of release 1.1 early, ``make gds views`` ran at
+``THREADS=8`` in a clean clone of commit ``2804f28`` with an empty build
+folder, in 89 min beside the ECO attempts. Its ``6_final.odb`` equals run
+r16's byte for byte, and its ten committed views equal those in
+``views/``. Its GDS differs from run r16's in bytes; the two were not
+compared further. The release run itself has not run.
+
 What stays open
 ===============
 
