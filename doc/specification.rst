@@ -1050,9 +1050,28 @@ pair of 16-bit subtractors, shared by the five counters because a write
 selects one counter, with a floor at 0. The pair forms the outcome with
 and without an event in the write's cycle from the registers alone, and
 the event, which reaches the registers late in the cycle, only selects
-one of them. The counters' clock-gate enables keep their release 1.0
-function. The copy is synthesised with the release settings
-(``eco/config.mk`` includes ``flow/config.mk`` and changes only the
+one of them.
+
+A counter takes its write in the fetch cycle of the access, which is
+then the core cycle that serves the write (section 8.1), one cycle after
+the decode cycle in which the other registers take theirs. The access registers (address, write data and direction) are
+loaded at the edge before the decode cycle, and no access starts while
+the decode or fetch step is high, so they hold for both cycles. The
+patched constraints therefore time the paths from the access registers
+into the counters over two cycles, with hold at the launch edge
+(``flow/constraints/eepp_func.sdc`` of the copy), and the RTL assertion
+``access_settled`` checks at every counter write of every bench run that
+the access registers did not change at the edge before it. The fault
+``tests/faults/counter_write_decode.patch`` moves the write to the
+decode cycle, and the assertion stops the events run. The write's
+cycle is internal: the APB reply follows the fetch cycle as in release
+1.0, and an event in the decode cycle is counted before the write. In
+run r17, with the write in the decode cycle, the address and write data
+were on the worst path of every attempt that routed, up to 42.1 ps short
+at SS (attempts 3 to 12). The counters' clock-gate enables open in the
+fetch cycle for a write, so their enable cones change with the counters'.
+The copy is synthesised with the
+release settings (``eco/config.mk`` includes ``flow/config.mk`` and changes only the
 source list), which keeps the module hierarchy, so the change stays inside
 ``eepp_core_regs``. That module grows from 951 to 1,493 cells.
 
@@ -1067,11 +1086,14 @@ and make these steps:
    than 20 ps of hold slack are listed (``flow/scripts/eco_critical.tcl``).
 2. The fillers are removed (``flow/scripts/eco_functional.tcl`` from here
    to step 8).
-3. The D pins of the 80 counter registers are cut loose, and every cell of
+3. The D pins of the 80 counter registers and the enable pins of their
+   five clock gates are cut loose, and every cell of ``core_regs`` in
    their old fan-in cones that then drives nothing is removed, repeatedly.
-   Logic that still serves other registers stays.
-4. The fan-in cones of the same registers in the resynthesised netlist are
-   built, back to registers and ports (``scripts/eco_cones.py``). Their
+   Logic that still serves other registers stays, and so do the drivers of
+   the count events outside ``core_regs``, which the new cones read.
+4. The fan-in cones of the same registers and clock-gate enables in the
+   resynthesised netlist are built, back to registers and ports
+   (``scripts/eco_cones.py``). Their
    edge is joined to the nets of the registers and ports of the same names
    in the database. Register names match, and gate and net names get the
    prefix ``eco1_``.
@@ -1110,7 +1132,8 @@ and make these steps:
 11. Fillers are placed again (``flow/scripts/eco_final.tcl``).
 
 Registers, scan chains and the clock tree are not changed. The counters'
-scan order, the clock gates and their enable logic are release 1.0's.
+scan order and their clock-gate cells are release 1.0's; only the gates'
+enable logic is new.
 
 14.3 ECO targets
 ----------------

@@ -8,14 +8,16 @@ eco_dir   := build/eco1
 eco_src   := $(eco_dir)/src
 eco_out   := $(eco_dir)/eepp
 eco_patch := eco/counters_subtract.patch
+eco_sdc   := $(eco_src)/flow/constraints/eepp_func.sdc
 
 # ----------------------------------------------------------------------------
 # Patched copy
 # ----------------------------------------------------------------------------
 
-# The copy holds every source that the patch may touch, and its design
-# file names the copy's sources from the project's root.
-eco_copied := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/*)
+# The copy holds every source that the patch may touch, the constraints
+# among them, and its design file names the copy's sources and
+# constraints from the project's root.
+eco_copied := $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/* flow/constraints/*.sdc)
 
 eco-source: $(eco_src)/design.json
 
@@ -25,6 +27,9 @@ $(eco_src)/design.json: $(eco_copied) design.json $(eco_patch) scripts/eco_desig
 	patch -d $(eco_src) -p1 --no-backup-if-mismatch -s < $(eco_patch)
 	$(PYTHON) scripts/eco_design.py design.json $(eco_src) > $@.new
 	mv $@.new $@
+
+# The copy's constraints, which the ECO stages read
+$(eco_sdc): $(eco_src)/design.json ;
 
 # ----------------------------------------------------------------------------
 # Synthesis with the release settings
@@ -55,9 +60,11 @@ $(eco_out)/1_synth.v: $(eco_out)/synth.hash
 # ----------------------------------------------------------------------------
 
 # The counters' value registers are the only ones whose next state the
-# patch changes. Their clock-gate enables keep the release function, and
-# the sign-off's equivalence check proves the rest.
+# patch changes, and their clock gates the only ones whose enable changes
+# (a counter write opens the gate in the fetch cycle). The sign-off's
+# equivalence check proves the rest.
 eco_registers := g_counter\[[0-4]\]\.value\[[0-9]+\]
+eco_gates     := g_counter\[[0-4]\]\.counter_gate
 
 eco_libs := $(foreach flavour,RVT LVT SLVT,$(foreach group,AO_$(flavour)_SS_nldm_211120.lib.gz \
               OA_$(flavour)_SS_nldm_211120.lib.gz SIMPLE_$(flavour)_SS_nldm_211120.lib.gz \
@@ -73,7 +80,7 @@ $(eco_dir)/cones.tcl: $(eco_dir)/cones.hash | scripts/eco_cones.py
 	yosys -q -l $(eco_dir)/cones_yosys.log \
 	  -p "$(foreach lib,$(eco_libs),read_liberty -lib $(lib);) read_verilog $(eco_out)/1_synth.v; hierarchy -top eepp; write_json $(eco_dir)/synth.json"
 	$(PYTHON) scripts/eco_cones.py --json $(eco_dir)/synth.json --top eepp --instance core_regs \
-	  --registers '$(eco_registers)' --prefix eco1_ --out $@.new | tee $(eco_dir)/cones.txt
+	  --registers '$(eco_registers)' --gates '$(eco_gates)' --prefix eco1_ --out $@.new | tee $(eco_dir)/cones.txt
 	mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -83,7 +90,7 @@ $(eco_dir)/cones.tcl: $(eco_dir)/cones.hash | scripts/eco_cones.py
 .PHONY: eco1 eco1-gds
 
 eco_stage = mkdir -p $(eco_out)/logs && \
-            FLOW_HOME=$(FLOW_HOME) ECO_OUT=$(eco_out) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+            FLOW_HOME=$(FLOW_HOME) ECO_OUT=$(eco_out) ECO_SDC=$(eco_sdc) $(OPENROAD) -exit -no_init -threads $(THREADS) \
               -log $(eco_out)/logs/$(basename $(notdir $@)).log $(firstword $| $<)
 
 eco1: $(eco_out)/6_final.odb
@@ -96,15 +103,15 @@ $(eco_out)/release_critical.txt: $(eco_out)/critical.hash | flow/scripts/eco_cri
 	export ECO_START=$(out)/6_final.odb && $(eco_stage)
 
 $(eco_out)/place.hash: $(out)/6_final.odb $(eco_dir)/cones.tcl $(eco_out)/release_critical.txt \
-                       flow/scripts/eco_functional.tcl $(stage_common) FORCE
+                       flow/scripts/eco_functional.tcl $(eco_sdc) $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/5_func_place.odb: $(eco_out)/place.hash | flow/scripts/eco_functional.tcl
 	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_CRITICAL=$(eco_out)/release_critical.txt \
 	  ECO_TARGET=5_func_place && $(eco_stage)
 
-$(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_routing.tcl \
-                      $(stage_common) FORCE
+$(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_routing.tcl flow/scripts/eco_droute.tcl \
+                      $(eco_sdc) $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_route.tcl
@@ -114,8 +121,8 @@ $(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_route.tcl
 # one before. A round that starts with setup and hold met passes its
 # database on unchanged.
 define eco_round
-$$(eco_out)/repair_$(1).hash: $$(eco_out)/5_func$(2).odb flow/scripts/eco_repair.tcl flow/scripts/eco_routing.tcl \
-                             flow/scripts/eco_split.tcl $$(stage_common) FORCE
+$$(eco_out)/repair_$(1).hash: $$(eco_out)/5_func$(2).odb flow/scripts/eco_repair.tcl flow/scripts/eco_routing.tcl flow/scripts/eco_droute.tcl \
+                             flow/scripts/eco_split.tcl $$(eco_sdc) $$(stage_common) FORCE
 	$$(hash_inputs)
 
 $$(eco_out)/5_func_$(1).odb: $$(eco_out)/repair_$(1).hash | flow/scripts/eco_repair.tcl

@@ -55,13 +55,17 @@ reset-xcheck:
 BENCH_DIR  ?= build/bench-run
 BENCH_TEST ?= workload
 
-bench_sources := tb/models/ICGx1_ASAP7_75t_L.sv \
-                 tb/models/fakeregfile_32x46.sv \
-                 tb/models/fakeregfile_64x64.sv \
-                 rtl/eepp_pkg.sv \
-                 $(filter-out rtl/eepp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-                 tb/eepp_apb_master.sv \
-                 tb/eepp_tb.sv
+# BENCH_ROOT names another copy of the sources, such as the ECO's patched
+# copy (build/eco1/src).
+BENCH_ROOT ?= .
+
+bench_sources := $(BENCH_ROOT)/tb/models/ICGx1_ASAP7_75t_L.sv \
+                 $(BENCH_ROOT)/tb/models/fakeregfile_32x46.sv \
+                 $(BENCH_ROOT)/tb/models/fakeregfile_64x64.sv \
+                 $(BENCH_ROOT)/rtl/eepp_pkg.sv \
+                 $(filter-out $(BENCH_ROOT)/rtl/eepp_pkg.sv,$(sort $(wildcard $(BENCH_ROOT)/rtl/*.sv))) \
+                 $(BENCH_ROOT)/tb/eepp_apb_master.sv \
+                 $(BENCH_ROOT)/tb/eepp_tb.sv
 
 bench-run:
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR)

@@ -12,11 +12,14 @@ VIEWS_DIR     ?= build/views
 VIEWS_THREADS ?= 4
 PAIR_DIR      ?= build/pair
 VIEWS_KEPT    ?= views
+# Folder of the constraints that the views are written from; the ECO's
+# views take the patched copy's (build/eco1/src/flow/constraints).
+VIEWS_SDC_DIR ?= flow/constraints
 STA           ?= sta
 
 views_corners := ss tt ff
 views_modes   := func shift
-views_env     := FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR)
+views_env     := FLOW_HOME=$(FLOW_HOME) VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC_DIR=$(VIEWS_SDC_DIR)
 views_session  = $(views_env) $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS)
 
 views: $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/eepp_pins.csv \
@@ -46,8 +49,8 @@ $(VIEWS_DIR)/eepp.lef $(VIEWS_DIR)/eepp.v $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/ee
 
 # Each session writes the model and its early view (views_early.tcl).
 $(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.tcl \
-    flow/scripts/views_early.tcl flow/scripts/views_header.tcl flow/constraints/eepp_views.sdc \
-    flow/constraints/eepp_func.sdc flow/constraints/eepp_common.sdc \
+    flow/scripts/views_early.tcl flow/scripts/views_header.tcl $(VIEWS_SDC_DIR)/eepp_views.sdc \
+    $(VIEWS_SDC_DIR)/eepp_func.sdc $(VIEWS_SDC_DIR)/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
 	rm -f $(VIEWS_DIR)/eepp_$*.lib $(VIEWS_DIR)/eepp_$*_early.lib
 	VIEWS_CORNER=$* $(views_session) $< > $(VIEWS_DIR)/logs/model_$*.log 2>&1 \
@@ -58,8 +61,8 @@ $(VIEWS_DIR)/eepp_%.lib $(VIEWS_DIR)/eepp_%_early.lib: flow/scripts/views_model.
 # ----------------------------------------------------------------------------
 
 $(VIEWS_DIR)/eepp_func.sdc $(VIEWS_DIR)/eepp_shift.sdc: $(VIEWS_DIR)/eepp_%.sdc: \
-    flow/scripts/views_sdc.tcl flow/scripts/sdc_order.tcl flow/scripts/views_header.tcl flow/constraints/eepp_%.sdc \
-    flow/constraints/eepp_common.sdc \
+    flow/scripts/views_sdc.tcl flow/scripts/sdc_order.tcl flow/scripts/views_header.tcl $(VIEWS_SDC_DIR)/eepp_%.sdc \
+    $(VIEWS_SDC_DIR)/eepp_common.sdc \
     $(VIEWS_DIR)/eepp.spef $(VIEWS_DIR)/database.hash
 	rm -f $@
 	VIEWS_MODE=$* $(views_session) $< > $(VIEWS_DIR)/logs/sdc_$*.log 2>&1 \

@@ -6,8 +6,8 @@
 
 Reads the netlist of one module, as Yosys writes it in JSON with the
 library cells as black boxes, and the module's instance in the top. A cone
-runs back from each changed register's D pin to registers, ports and
-constants. The output is sourced by the ECO stage, which builds the cone
+runs back from each changed register's D pin, and from the enable of each
+changed clock gate, to registers, ports and constants. The output is sourced by the ECO stage, which builds the cone
 in the routed database and connects its edge to the nets found there.
 """
 
@@ -16,6 +16,7 @@ import json
 import re
 import sys
 
+BACKSLASH = "\\"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeregfile)")
 
 
@@ -34,6 +35,8 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--instance", required=True, help="instance of the changed module in the top")
     parser.add_argument("--registers", required=True, help="regular expression of the changed registers")
+    parser.add_argument("--gates", default=None,
+                        help="regular expression of the clock-gate instances whose enable changes")
     parser.add_argument("--prefix", required=True, help="name prefix of the new cells and nets")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -80,9 +83,31 @@ def main():
     endpoints = []
     for cell_name, cell in sorted(module["cells"].items()):
         if SEQUENTIAL.match(cell["type"]) and changed.fullmatch(register_name(cell_name)):
-            endpoints.append((register_name(cell_name), cell["connections"]["D"][0]))
+            endpoints.append((register_name(cell_name), "D", cell["connections"]["D"][0]))
     if not endpoints:
         sys.exit("eco_cones: no register matches " + options.registers)
+
+    # A clock gate is an instance of its own module in the netlist and is
+    # flat in the database: its endpoint is the pin of the gate cell inside
+    # that takes the module's enable, named as the database names it.
+    gates = 0
+    if options.gates:
+        changed_gates = re.compile(options.gates)
+        for cell_name, cell in sorted(module["cells"].items()):
+            if cell["type"] not in modules or not changed_gates.fullmatch(cell_name.lstrip("\\")):
+                continue
+            inner = modules[cell["type"]]
+            enable_bit = inner["ports"]["enable"]["bits"][0]
+            sinks = [(name, pin) for name, inner_cell in inner["cells"].items()
+                     for pin, bits in inner_cell["connections"].items()
+                     if inner_cell["port_directions"][pin] == "input" and enable_bit in bits]
+            if len(sinks) != 1:
+                sys.exit(f"eco_cones: the enable of {cell_name} reaches {len(sinks)} pins, 1 expected")
+            inner_name, inner_pin = sinks[0]
+            endpoints.append((f"{cell_name.lstrip(BACKSLASH)}/{inner_name}", inner_pin, cell["connections"]["enable"][0]))
+            gates += 1
+        if not gates:
+            sys.exit("eco_cones: no clock gate matches " + options.gates)
 
     # Walk back from each D pin
     cone = {}
@@ -101,7 +126,7 @@ def main():
             return f"q:{register_name(cell_name)}:{pin}"
         return None
 
-    pending = [bit for _, bit in endpoints]
+    pending = [bit for _, _, bit in endpoints]
     seen = set()
     while pending:
         bit = pending.pop()
@@ -141,12 +166,13 @@ def main():
             stream.write(f"  {{{cell_key(cell_name)} {cell['type']} {{{' '.join(pins)}}}}}\n")
         stream.write("}\n")
         stream.write("set eco_endpoints {\n")
-        for name, bit in endpoints:
-            stream.write(f"  {{{tcl_word(name)} D {tcl_word(net_key(bit))}}}\n")
+        for name, pin, bit in endpoints:
+            stream.write(f"  {{{tcl_word(name)} {pin} {tcl_word(net_key(bit))}}}\n")
         stream.write("}\n")
 
     used_edges = sorted(set(edges.values()))
-    print(f"changed registers {len(endpoints)}, cone cells {len(cone)}, edge nets {len(used_edges)}")
+    print(f"changed registers {len(endpoints) - gates}, clock gates {gates}, cone cells {len(cone)}, "
+          f"edge nets {len(used_edges)}")
     for edge in used_edges:
         print(f"  edge {edge}")
 

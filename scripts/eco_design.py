@@ -23,6 +23,7 @@ design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
 design["model"] = moved(design["model"])
+design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")

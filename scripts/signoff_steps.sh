@@ -47,7 +47,7 @@ branch() {
 }
 
 eco=build/eco1
-eco_views=(VIEWS_ODB=$eco/eepp/6_final.odb VIEWS_DIR=$eco/views VIEWS_KEPT=views/eco1 PAIR_DIR=$eco/pair)
+eco_views=(VIEWS_ODB=$eco/eepp/6_final.odb VIEWS_DIR=$eco/views VIEWS_KEPT=views/eco1 VIEWS_SDC_DIR=$eco/src/flow/constraints PAIR_DIR=$eco/pair)
 
 release_checks() {
   step signoff           signoff_run eepp

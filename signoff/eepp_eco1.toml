@@ -11,14 +11,15 @@ synth = "build/eco1/eepp/1_synth.v"
 odb   = "build/eco1/eepp/6_final.odb"
 gds   = "build/eco1/eepp/6_final.gds"
 
-# Modes
+# Modes, with the patched copy's constraints (the func mode adds the
+# two-cycle paths of the counter writes)
 [[mode]]
 name = "func"
-sdc  = ["flow/constraints/eepp_func.sdc"]
+sdc  = ["build/eco1/src/flow/constraints/eepp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/constraints/eepp_shift.sdc"]
+sdc  = ["build/eco1/src/flow/constraints/eepp_shift.sdc"]
 
 # SRAM macros of the platform, with our behavioural models
 [[macro]]
@@ -94,6 +95,14 @@ built     = "build/eco1/views/*.sdc"
 patch = "tests/faults/counter_write_clears.patch"
 build = "true"
 fails = "bench"
+
+# The assertion access_settled must catch a counter write one edge after
+# the access registers were loaded, where the two-cycle constraint on the
+# counter writes would not hold
+[[fault]]
+patch   = "tests/faults/counter_write_decode.patch"
+command = "make bench-run BENCH_ROOT=build/eco1/src BENCH_TEST=events BENCH_DIR=build/bench-run-eco1"
+says    = "access_settled"
 
 # Crossings between clk and apb_clk
 [[crossing]]

@@ -45,12 +45,19 @@ foreach inst [$block getInsts] {
 }
 
 proc register_inst {name} {
-  global registers
+  global registers block
   set key core_regs/$name
-  if {![dict exists $registers $key]} {
-    error "register $key is not in the database"
+  if {[dict exists $registers $key]} {
+    return [dict get $registers $key]
   }
-  return [dict get $registers $key]
+  # A clock gate's cell keeps its name, with the bit index escaped
+  foreach candidate [list $key [string map {[ \\[ ] \\]} $key]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "register $key is not in the database"
 }
 
 # Flat nets keep the top's names, with the bit index escaped.
@@ -130,6 +137,10 @@ while {[llength $pending]} {
   set pending [lassign $pending net]
   set inst [driver_inst $net]
   if {$inst eq "NULL" || [dict exists $old_cone [$inst getName]]} continue
+  # The cones end at the changed module's edge: the count events' drivers
+  # in the feed and the ranker drive nothing else once the clock-gate
+  # enables are cut, but they are the ports that the new cones read.
+  if {![string match core_regs/* [$inst getName]]} continue
   set master [$inst getMaster]
   if {[$master isSequential] || [$master getType] ne "CORE"} continue
   dict set old_cone [$inst getName] $inst
@@ -301,7 +312,13 @@ if {[llength $new_cells] != [llength $added]} {
   error "[llength $new_cells] new cells found by name, [llength $added] created"
 }
 set_placement_padding -instances $new_cells -left $padding -right $padding
-global_placement -skip_initial_place -skip_io -density 0.7 -pad_left $padding -pad_right $padding
+# With 2,111 new cells (a pair of subtractors for each counter, attempt
+# 13) the overflow stalled between 0.104 and 0.111 from iteration 2,000 on,
+# above the placer's default stop of 0.1, until the step length diverged
+# (GPL-0305) at iteration 2,610. The placer stops at 0.15 instead, and the
+# legalizer places what is left.
+global_placement -skip_initial_place -skip_io -density 0.7 -overflow 0.15 \
+  -pad_left $padding -pad_right $padding
 
 # Each edge buffer goes back beside the release cell that drives it, so
 # that the release net gains only a short stub and the buffer drives the
@@ -336,7 +353,7 @@ set_wire_rc -signal -resistance [expr {2 * 3.23151E-02}] -capacitance [expr {2 *
 estimate_parasitics -placement
 set clock_tree_built 1
 set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_touch [get_cells -hierarchical *]
 unset_dont_touch $new_cells

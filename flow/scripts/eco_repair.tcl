@@ -20,7 +20,7 @@ source flow/scripts/eco_routing.tcl
 
 read_spef -corner ss $out/$source.spef
 read_spef -corner ff $out/$source.spef
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 set setup_before [sta::worst_slack -corner ss -max]
@@ -28,8 +28,15 @@ set hold_before  [sta::worst_slack -corner ff -min]
 puts [format "before: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
   $setup_before [sta::total_negative_slack -corner ss -max] $hold_before]
 
+# Slew at SS against the 320 ps limit of the specification. New wires
+# beside a release net add to its capacitance even where the net keeps its
+# wires: in attempt 14 of run r17 the kept scan net lms/_03922_ went from
+# 18.0 to 22.1 fF, and the slew at its far SI pin from 270.0 to 325.2 ps.
+set slew_nets [eco_slew_violations]
+puts "Nets over the slew limit at SS: [dict size $slew_nets] [dict keys $slew_nets]"
+
 # A round that starts with every check met passes its database on.
-if {$setup_before >= 0 && $hold_before >= 0} {
+if {$setup_before >= 0 && $hold_before >= 0 && ![dict size $slew_nets]} {
   puts "met before repair: database passed on unchanged"
   write_db $out/$target.odb
   file copy -force $out/$source.spef $out/$target.spef
@@ -44,6 +51,17 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
+
+# As in the release's timing ECO, incremental global routing follows the
+# changes that repair makes (without it, a Vt swap in repair_timing
+# stopped OpenROAD with a segmentation fault in the router's callback).
+global_route -start_incremental
+
+# A net over the slew limit gets a buffer beside its driver, which takes
+# the loads that lie more than 10 um from the driver. The release net then
+# ends at the buffer, and the buffer drives the long wire.
+set slew_buffers [eco_buffer_slew $target $slew_nets]
+puts "Slew buffers: $slew_buffers"
 
 # Only the ECO's own cells and nets may change, as in the ECO stage: the
 # release cells are held and locked, and pin swaps and gate clones,
@@ -71,21 +89,21 @@ foreach inst [$block getInsts] {
 # +9.3 ps repaired, -29.3 ps routed), so a round repairs to a margin.
 set setup_margin 20
 
-# As in the release's timing ECO, incremental global routing follows the
-# changes that repair makes (without it, a Vt swap in repair_timing
-# stopped OpenROAD with a segmentation fault in the router's callback).
-global_route -start_incremental
+# A round whose setup and hold are met repairs only the slew above, so
+# that no other new cell changes.
 repair_design -slew_margin 5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 \
-  -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
-source flow/scripts/eco_split.tcl
-set split [eco_split_loads $target]
-puts "Loads split behind buffers: $split"
-if {$split} {
+if {$setup_before < 0 || $hold_before < 0} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 \
     -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
+  source flow/scripts/eco_split.tcl
+  set split [eco_split_loads $target]
+  puts "Loads split behind buffers: $split"
+  if {$split} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_iterations 30 \
+      -skip_buffer_removal -skip_buffering -skip_pin_swap -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 }
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 detailed_placement
 unset_dont_touch [get_cells -hierarchical *]
 unset_dont_touch [get_nets -hierarchical *]
@@ -135,4 +153,3 @@ dict for {name net} $changed {
 puts "Cells changed or added: $changed_cells, their nets to route again: [dict size $changed]"
 
 eco_route_nets $target 1
-eco_timing $target 1

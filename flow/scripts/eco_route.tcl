@@ -17,4 +17,3 @@ set_dont_use $dont_use
 source flow/scripts/eco_routing.tcl
 
 eco_route_nets $target 0
-eco_timing $target 0

@@ -54,22 +54,32 @@ proc eco_route_nets {target incremental} {
       -verbose
   }
 
-  # A pin that the router reports without an access point has the wires of
-  # its cell's nets taken up and routed again, up to eight times, as in the
-  # release's timing ECO.
+  # Detailed routing, the antenna check, the database and the extraction
+  # are made by a child process (eco_droute.tcl) on the globally routed
+  # database. A pin that the router reports without an access point has the
+  # wires of its cell's nets taken up and routed globally here, and the
+  # child runs again from the new database, up to eight times. In run r17
+  # the retry inside the failed router's session began again with about
+  # 30,000 violations (attempts 2 and 11); a new session starts clean.
   set attempts 0
   while {1} {
-    set route_log $out/${target}_route_$attempts.log
-    if {![catch {
-      tee -file $route_log [list detailed_route -output_drc $out/${target}_drc.rpt -verbose 1]
-    } message]} break
+    write_db $out/${target}_groute.odb
+    set child_log $out/${target}_droute_$attempts.log
+    set status [catch {
+      exec env ECO_OUT=$out ECO_TARGET=$target ECO_ATTEMPT=$attempts \
+        [info nameofexecutable] -exit -no_init -threads [ord::thread_count] \
+        -log $child_log flow/scripts/eco_droute.tcl >@ stdout 2>@ stderr
+    } message]
+    if {!$status} break
     incr attempts
-    set stream [open $route_log]
-    set route_text [read $stream]
-    close $stream
-    if {$attempts > 8 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
-      error "detailed routing stopped: $message"
+    set pin_file $out/${target}_droute_pin.txt
+    if {$attempts > 8 || ![file exists $pin_file]} {
+      error "detailed routing stopped: $message (log $child_log)"
     }
+    set stream [open $pin_file]
+    set pin_name [string trim [read $stream]]
+    close $stream
+    file delete $pin_file
     set separator [string last / $pin_name]
     set inst_name [string range $pin_name 0 [expr {$separator - 1}]]
     set inst [$block findInst $inst_name]
@@ -91,7 +101,30 @@ proc eco_route_nets {target incremental} {
     }
     global_route -end_incremental -allow_congestion
   }
+  file delete $out/${target}_groute.odb
+}
 
+# Detailed routing of the globally routed database, in a session of its
+# own (eco_droute.tcl). A pin without an access point is written to a file
+# for the caller, and the session ends with status 3.
+proc eco_detail_route {target attempt} {
+  global block out
+  set route_log $out/${target}_route_$attempt.log
+  if {[catch {
+    tee -file $route_log [list detailed_route -output_drc $out/${target}_drc.rpt -verbose 1]
+  } message]} {
+    set stream [open $route_log]
+    set route_text [read $stream]
+    close $stream
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $route_text -> pin_name]} {
+      set stream [open $out/${target}_droute_pin.txt w]
+      puts $stream $pin_name
+      close $stream
+      puts "detailed routing stopped on DRT-1231 at $pin_name"
+      exit 3
+    }
+    error "detailed routing stopped: $message"
+  }
   if {![design_is_routed]} {
     error "nets are left unrouted"
   }
@@ -110,13 +143,81 @@ proc eco_timing {target constraints_read} {
   read_spef -corner ss $out/$target.spef
   read_spef -corner ff $out/$target.spef
   if {!$constraints_read} {
-    read_sdc flow/constraints/eepp_func.sdc
+    read_sdc $::env(ECO_SDC)
     set_propagated_clock [all_clocks]
   }
   puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
     [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
     [sta::worst_slack -corner ff -min]]
+  puts "after: nets over the slew limit at SS: [dict size [eco_slew_violations]]"
   report_checks -corner ss -path_delay max -format end -group_path_count 10
   report_checks -corner ff -path_delay min -format end -group_path_count 10
   report_checks -corner ss -path_delay max -fields {cap slew fanout} -digits 1
+}
+
+# Nets with a pin over the 320 ps slew limit of the specification at SS,
+# read from the violator report, as a dict of name and net.
+proc eco_slew_violations {} {
+  set_max_transition 320 [current_design]
+  tee -quiet -variable report {report_check_types -max_slew -violators -corner ss}
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+320\.00\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      error "slew report names $pin_name, which is not a pin"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} {
+      error "slew report names $pin_name, which has no net"
+    }
+    dict set nets [get_full_name $net] $net
+  }
+  return $nets
+}
+
+# Puts a buffer beside the driver of each net in slew_nets and moves the
+# net's loads that lie more than 10 um from the driver behind it. Returns
+# the number of buffers.
+proc eco_buffer_slew {target slew_nets} {
+  global block
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
+  set count 0
+  dict for {name net} $slew_nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver NULL
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "net $name over the slew limit has no cell driver"
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set far {}
+    foreach iterm [$db_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > 10000} {
+        lappend far $iterm
+      }
+    }
+    if {![llength $far]} {
+      error "net $name over the slew limit has no load more than 10 um from its driver"
+    }
+    set buffer [odb::dbInst_create $block $master core_regs/eco1_slew_${target}_$count]
+    set new_net [odb::dbNet_create $block eco1_n_slew_${target}_$count]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $db_net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "  slew %-40s %d loads behind %s" $name [llength $far] [$buffer getName]]
+    incr count
+  }
+  return $count
 }

@@ -33,7 +33,7 @@ read_db $::env(VIEWS_ODB)
 # ----------------------------------------------------------------------------
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_views.sdc
+read_sdc $::env(VIEWS_SDC_DIR)/eepp_views.sdc
 read_spef $views/eepp.spef
 
 # ----------------------------------------------------------------------------

@@ -25,7 +25,7 @@ read_db $::env(VIEWS_ODB)
 read_spef $views/eepp.spef
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_$mode.sdc
+read_sdc $::env(VIEWS_SDC_DIR)/eepp_$mode.sdc
 
 file delete -force $views/eepp_$mode.sdc
 write_sdc -no_timestamp $views/eepp_$mode.sdc
