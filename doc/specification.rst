@@ -1054,26 +1054,29 @@ one of them.
 
 A counter takes its write in the fetch cycle of the access, which is
 then the core cycle that serves the write (section 8.1), one cycle after
-the decode cycle in which the other registers take theirs. The access registers (address, write data and direction) are
-loaded at the edge before the decode cycle, and no access starts while
-the decode or fetch step is high, so they hold for both cycles. The
-patched constraints therefore time the paths from the access registers
-into the counters over two cycles, with hold at the launch edge
-(``flow/constraints/eepp_func.sdc`` of the copy), and the RTL assertion
-``access_settled`` checks at every counter write of every bench run that
-the access registers did not change at the edge before it. The fault
-``tests/faults/counter_write_decode.patch`` moves the write to the
-decode cycle, and the assertion stops the events run. The write's
-cycle is internal: the APB reply follows the fetch cycle as in release
-1.0, and an event in the decode cycle is counted before the write. In
-run r17, with the write in the decode cycle, the address and write data
-were on the worst path of every attempt that routed, up to 42.1 ps short
-at SS (attempts 3 to 12). The counters' clock-gate enables open in the
-fetch cycle for a write, so their enable cones change with the counters'.
-The copy is synthesised with the
-release settings (``eco/config.mk`` includes ``flow/config.mk`` and changes only the
-source list), which keeps the module hierarchy, so the change stays inside
-``eepp_core_regs``. That module grows from 951 to 1,493 cells.
+the decode cycle in which the other registers take theirs. The access
+registers (address, write data and direction) are loaded at the edge
+before the decode cycle, and no access starts while the decode or fetch
+step is high, so they hold for both cycles. The patched constraints
+therefore time the paths from the access registers into the counters
+over two cycles, with hold at the launch edge (``flow/constraints/
+eepp_func.sdc`` of the copy), and the RTL assertion ``access_settled``
+checks at every counter write of every bench run that the access
+registers did not change at the edge before it. The fault
+``tests/faults/counter_write_decode.patch`` moves the write back to the
+decode cycle, and the assertion stops the events run. The write's cycle
+is internal: the APB reply follows the fetch cycle as in release 1.0, and
+an event in the decode cycle is counted before the write. With the write
+in the decode cycle, the access registers began the worst routed path of
+attempts 3, 6 and 10 to 13 of run r17. The counters' clock-gate enables
+open in the fetch cycle for a write, so their enable cones change with
+the counters'.
+The copy is synthesised with the release settings (``eco/config.mk``
+includes ``flow/config.mk`` and changes only the source list), which
+keeps the module hierarchy, so the change stays inside
+``eepp_core_regs``. That module grows from 951 to 1,680 cells, with the
+same 224 flops: the copies that the assertion reads drive nothing and
+are removed.
 
 14.2 The ECO
 ------------
@@ -1102,7 +1105,9 @@ and make these steps:
    the new loads, and every net that a new cell reaches is a new net.
 6. Each new cell starts at the mean place of the placed pins on its nets.
    The new cells alone are then placed globally (target density 0.7, two
-   sites of padding on each side), the edge buffers are put back beside
+   sites of padding on each side, stopped at an overflow of 0.15, where
+   the placer settles with the release cells locked), the edge buffers
+   are put back beside
    their release drivers, and the new cells are legalized, with every
    other cell locked.
 7. The new logic is repaired on placement parasitics, with twice the
@@ -1117,18 +1122,25 @@ and make these steps:
    change, and the database is written (``build/eco1/eepp/5_func_place.odb``).
 9. The routing stage (``flow/scripts/eco_route.tcl``) routes the nets
    without wires: global routing with the release's layer adjustments,
-   which leaves the wired nets as they are, then detailed routing, and
-   extracts the result (``5_func.odb``).
-10. Three repair rounds on the extraction (``flow/scripts/eco_repair.tcl``;
-    ``5_func_1.odb`` to ``5_func_3.odb``) size the new logic to a setup
-    margin of 20 ps, with the release cells and nets held. On the worst
+   which leaves the wired nets as they are, then detailed routing in a
+   session of its own (``flow/scripts/eco_droute.tcl``), and extracts the
+   result (``5_func.odb``). Where the router stops on a pin without an
+   access point (``DRT-1231``), the nets of that pin's cell are taken up
+   and routed globally, and detailed routing starts again in a new
+   session, up to eight times.
+10. Five repair rounds on the extraction (``flow/scripts/eco_repair.tcl``;
+    ``5_func_1.odb`` to ``5_func_5.odb``) first put a buffer beside the
+    driver of each net with a pin over the 320 ps slew limit at SS, which
+    takes the net's loads more than 10 um from the driver. Where setup or
+    hold is missed, they then size the new logic to a setup margin of
+    20 ps, with the release cells and nets held. On the worst
     path to each counter still below the margin, a new gate with three
     loads or more moves its loads with 60 ps of slack or more behind a
     buffer, or, where all are near-critical, a copy of the gate beside it
     takes them (``flow/scripts/eco_split.tcl``). Buffers and copies that a
     round added are not split again. The nets of the cells that a round
     changes are routed again and extracted. A round that starts with
-    setup and hold met passes its database on unchanged.
+    setup, hold and slew met passes its database on unchanged.
 11. Fillers are placed again (``flow/scripts/eco_final.tcl``).
 
 Registers, scan chains and the clock tree are not changed. The counters'
@@ -1138,36 +1150,37 @@ enable logic is new.
 14.3 ECO targets
 ----------------
 
-The targets are derived from the patched netlist and the release
-database by the ECO stages' own counts, each printed before the stage's
-routing: the cone script gives the new cells, the edge buffers and the
-repair of step 7 the cells that join them, the cut and sweep of step 3
-the removed ones, and steps 8 and 10 the nets whose wires are taken up.
-A repair round adds its split buffers and gate copies. The figures below
-are those of attempt 10 of run r17 with its first repair round, the
-database that the ECO's sign-off was last run on.
+The targets are derived before any routing, from the patched netlist
+(the cone script's count of new cells and edge nets, ``build/eco1/cones.txt``)
+and from the placement stage's counts on the release database (the cut
+and sweep of step 3 and the nets taken up in step 8), and are held as
+bounds. Repair adds cells that no count before routing gives, so the
+cells added may exceed the cones and their edge buffers by a tenth of the
+cones' cells, and the nets rerouted may exceed those taken up in step 8
+by a tenth for the repair rounds. The counts are those of attempt 14 of
+run r17, whose stages up to placement the release run repeats exactly at
+``THREADS=8``.
 
 ==========================  ==========  ==========================================
 Figure                      Target      Derivation
 ==========================  ==========  ==========================================
-cells added                 1,163       991 cells of the new cones, 118 edge
-                                        buffers, 40 buffers of the placement
-                                        repair and 14 buffers and gate copies of
-                                        repair round 1
-cells removed               198         old cone cells
+cells added                 1,284 to    1,168 cells of the new cones and 116 edge
+                            1,401       buffers; at most 117 more (a tenth of the
+                                        cones) from repair
+cells removed               236         old cone cells in ``core_regs``
 cells moved                 0           every cell that the patch does not touch
 cells resized               0           every release cell
-nets rerouted               at most     5,774 nets taken up before the first
-                            5,980       routing (1,295 with changed pins, the
-                                        rest the nets of cells within 1 um of a
-                                        new cell) and 206 taken up by round 1
+nets rerouted               at most     5,934 nets taken up in step 8 (1,444 with
+                            6,528       changed pins, the rest the nets of cells
+                                        within 1 um of a new cell), and 594 more
+                                        (a tenth) for the repair rounds
 ==========================  ==========  ==========================================
 
 A net counts as rerouted when its wires differ from the release's, so a
-net that the router routes again the same way does not count, and the
-target for nets is a bound. ``signoff/eepp_eco1.toml`` holds these
-targets as goals, with the locked limits of release 1.0 unchanged, and a
-frozen table that keeps ports, pins, pin order, outline, clock tree and
-placement from the release database, with the 198 removed cells listed as
-its exceptions (``scripts/eco_except.py`` writes the list from the ECO
-stage's ``5_func_place_removed.txt``).
+net that the router routes again the same way does not count.
+``signoff/eepp_eco1.toml`` holds these targets as goals, with the locked
+limits of release 1.0 unchanged, and a frozen table that keeps ports,
+pins, pin order, outline, clock tree and placement from the release
+database, with the 236 removed cells listed as its exceptions
+(``scripts/eco_except.py`` writes the list from the ECO stage's
+``5_func_place_removed.txt``).

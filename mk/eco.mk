@@ -118,8 +118,10 @@ $(eco_out)/5_func.odb: $(eco_out)/func.hash | flow/scripts/eco_route.tcl
 	export ECO_SOURCE=5_func_place ECO_TARGET=5_func && $(eco_stage)
 
 # Repair rounds on the routed database and its extraction, each from the
-# one before. A round that starts with setup and hold met passes its
-# database on unchanged.
+# one before. A round that starts with setup, hold and slew met passes its
+# database on unchanged. In attempt 14 of run r17 setup went from -14.4 ps
+# to -8.5, -1.3 and +7.4 ps in rounds 1 to 3 (rounds 2 and 3 each split
+# the loads of 17 gates), so there are five, in case one more is needed.
 define eco_round
 $$(eco_out)/repair_$(1).hash: $$(eco_out)/5_func$(2).odb flow/scripts/eco_repair.tcl flow/scripts/eco_routing.tcl flow/scripts/eco_droute.tcl \
                              flow/scripts/eco_split.tcl $$(eco_sdc) $$(stage_common) FORCE
@@ -131,12 +133,14 @@ endef
 $(eval $(call eco_round,1,))
 $(eval $(call eco_round,2,_1))
 $(eval $(call eco_round,3,_2))
+$(eval $(call eco_round,4,_3))
+$(eval $(call eco_round,5,_4))
 
-$(eco_out)/final.hash: $(eco_out)/5_func_3.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
+$(eco_out)/final.hash: $(eco_out)/5_func_5.odb flow/scripts/eco_final.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/6_final.odb: $(eco_out)/final.hash | flow/scripts/eco_final.tcl
-	export ECO_SOURCE=5_func_3 && $(eco_stage)
+	export ECO_SOURCE=5_func_5 && $(eco_stage)
 
 eco1-gds: $(eco_out)/6_final.gds
 

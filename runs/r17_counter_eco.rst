@@ -77,6 +77,17 @@ Attempt  Change                                     Cone cells   Result
          beside their drivers and load splitting                 over the slew limit at SS; round 1 stopped on
          at 60 ps of slack                                       DRT-1231, its retry began with 28,231
                                                                  violations; stopped
+12       RTL: the written counter chosen by         1,047        routed −42.1 ps; round 1 repaired to +7.1 ps
+         address bits 4 to 2 alone; detailed                     on its estimate; stopped for attempt 13
+         routing in a session of its own
+13       RTL: a pair of subtractors for each        2,111        placement stopped on GPL-0305 at density 0.7;
+         counter                                                 with an overflow stop of 0.15, routed
+                                                                 −193.4 ps (nets of 28 to 39 fF); stopped
+14       RTL: one shared pair as in attempt 11,     1,168        routed −14.4 ps, hold +3.1 ps; rounds 1 to 3:
+         the counters written in the fetch cycle                 −8.5, −1.3 and +7.4 ps, TNS 0, hold +3.1 ps,
+         with two-cycle paths from the access                    no pin over the slew limit
+         registers; clock-gate enables rebuilt;
+         slew buffers in the repair rounds
 =======  =========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
@@ -290,6 +301,75 @@ estimate, and its detailed routing stopped on ``DRT-1231`` at
 which takes up that cell's nets and routes again, began with 28,231
 violations, as in attempt 2, and the attempt was stopped to land the work.
 
+Attempt 12 chose the written counter by address bits 4 to 2 alone (the
+counters lie at word offsets 0 to 4), to take the 12-bit address compare
+off the path into the subtractors. Synthesis then gave 1,047 cone cells.
+Routed, setup at SS was −42.1 ps: the worst path still began at
+``core_regs/access_addr[3]``, through two buffers of the address bit
+(fanouts 9 and 10, 23.2 fF), the counter selection and the subtractor.
+Detailed routing ran for the first time in a session of its own
+(``flow/scripts/eco_droute.tcl``). Its first repair round reached +7.1 ps
+on its estimate, bound by a release LMS path, and the attempt was stopped
+for attempt 13 before that round was routed.
+
+Attempt 13 gave each counter its own pair of subtractors, so that no
+counter selection stood in front of them. The cones grew to 2,111 cells.
+Global placement of the new cells at density 0.7 stalled at an overflow
+of 0.104 to 0.111 from iteration 2,000 and stopped at iteration 2,610 on
+``GPL-0305`` (step length not finite). With the placer stopped at an
+overflow of 0.15, the new cells spread so far that routed nets of the
+write data reached 34.8 and 39.1 fF at fanouts of 7 and 9, and setup at
+SS was −193.4 ps, from ``core_regs/table_wdata[7]`` through the
+subtraction of the decremented write value. It was stopped.
+
+Attempt 14 went back to one shared pair of subtractors and moved the
+counter write to the fetch cycle of the access, one cycle after the
+decode cycle (specification, section 14.1). The access registers hold
+through both cycles, so the patched constraints time their paths into
+the counters over two cycles, and the RTL assertion ``access_settled``
+checks that they did not change at the edge before a counter write. The
+clock-gate enables of the counters open in the fetch cycle for a write,
+so the cone script now builds their enable cones too
+(``--gates``), and the old-cone sweep stops at ``core_regs``: in a first
+try it had also removed the count events' drivers in the feed and the
+ranker, whose only loads were in the old enable cones, and the new cones
+then found no net ``count_sector``. The cones came to 1,168 cells with
+116 edge buffers, and 236 old cells were removed. On placement
+parasitics at the platform's wire values the worst counter path had
++30.4 ps, from ``g_counter[0].value[2]`` through the counter selection and
+the subtractor; at twice those values the placement repair left −87.9 ps.
+Routed and extracted, setup at SS was −14.4 ps (TNS −68.7 ps, 9
+endpoints) and hold at FF +3.1 ps. The worst path ran from the selected
+counter through the subtractor into its borrow, which a BUFx3 and a BUFx4
+carried to 19 counter bits (20.6 and 27.9 fF).
+
+One pin was over the slew limit at SS: ``lms/g_entry[8].value[38]`` SI at
+325.2 ps against 320 ps. Its net ``lms/_03922_`` kept its release wires
+(it was on the list of nets within 100 ps of the limit), but the new
+wires beside it raised its extracted capacitance from 18.0 to 22.1 fF,
+and the slew from 270.0 ps. The repair rounds now put a buffer
+(``eco1_slew_*``, BUFx6f) beside the driver of each net over the limit,
+which takes the loads more than 10 um away; round 1 put one on that net.
+A round whose setup and hold are met changes nothing else.
+
+========  ===========================  ===========  ==============  ===========
+Round     Start (setup / TNS)          Splits       Nets routed     Routed
+========  ===========================  ===========  ==============  ===========
+1         −14.4 / −68.7 ps, 1 slew     15           216             −8.5 ps
+2         −8.5 / −16.5 ps              17           194             −1.3 ps
+3         −1.3 / −1.3 ps               17           141             +7.4 ps
+4, 5      +7.4 ps, met                 —            —               unchanged
+========  ===========================  ===========  ==============  ===========
+
+After round 3 setup at SS was +7.4 ps with no endpoint below 0, hold at
+FF +3.1 ps, and no pin over the slew limit at SS, on the stage's own
+extraction. The +7.4 ps is a release LMS path, which the repair cannot
+change; the release database has +10.0 ps there. Rounds 4 and 5 were
+added to the stage after round 3 had routed, and passed the database on.
+Round 1 first ran without the slew buffer (setup +7.4 ps routed, one slew
+miss); the stage was changed and rounds 1 to 3 ran again, and the
+figures above are those of that second run.
+
 Picture
 =======
 
@@ -302,6 +382,14 @@ top, the access registers along the bottom edge, and the new cones
 spread over the area between them, since their inputs come from both.
 
 .. image:: ../doc/images/eco1_attempt10.png
+
+``doc/images/eco1_attempt14.png`` shows the final database of attempt 14
+in the same way: 1,364 new cells in red (cones, edge buffers, repair,
+split and slew buffers), the 80 counter registers in yellow and the other
+596 cells of ``core_regs`` in cyan. The new cells lie around the counters,
+between them and the access registers along the bottom edge.
+
+.. image:: ../doc/images/eco1_attempt14.png
 
 Release 1.0 from a clean clone
 ==============================

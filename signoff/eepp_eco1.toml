@@ -150,6 +150,13 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the cells listed are the gates of the counters' old next-state logic, which the ECO removes and replaces by the resynthesised cones (specification, section 14.2)"
 # BEGIN removed cells, written by scripts/eco_except.py
 except = [
+  "core_regs._0940_",
+  "core_regs._0941_",
+  "core_regs._0943_",
+  "core_regs._0945_",
+  "core_regs._0946_",
+  "core_regs._0947_",
+  "core_regs._0948_",
   "core_regs._0949_",
   "core_regs._0950_",
   "core_regs._0951_",
@@ -188,6 +195,11 @@ except = [
   "core_regs._0984_",
   "core_regs._0985_",
   "core_regs._0986_",
+  "core_regs._0988_",
+  "core_regs._0990_",
+  "core_regs._0991_",
+  "core_regs._0992_",
+  "core_regs._0993_",
   "core_regs._0994_",
   "core_regs._0995_",
   "core_regs._0996_",
@@ -225,7 +237,12 @@ except = [
   "core_regs._1028_",
   "core_regs._1029_",
   "core_regs._1030_",
+  "core_regs._1031_",
   "core_regs._1032_",
+  "core_regs._1034_",
+  "core_regs._1035_",
+  "core_regs._1037_",
+  "core_regs._1038_",
   "core_regs._1039_",
   "core_regs._1040_",
   "core_regs._1041_",
@@ -263,6 +280,11 @@ except = [
   "core_regs._1073_",
   "core_regs._1074_",
   "core_regs._1075_",
+  "core_regs._1079_",
+  "core_regs._1081_",
+  "core_regs._1082_",
+  "core_regs._1083_",
+  "core_regs._1084_",
   "core_regs._1085_",
   "core_regs._1086_",
   "core_regs._1087_",
@@ -300,6 +322,12 @@ except = [
   "core_regs._1121_",
   "core_regs._1122_",
   "core_regs._1123_",
+  "core_regs._1127_",
+  "core_regs._1129_",
+  "core_regs._1131_",
+  "core_regs._1132_",
+  "core_regs._1133_",
+  "core_regs._1134_",
   "core_regs._1135_",
   "core_regs._1136_",
   "core_regs._1137_",
@@ -338,6 +366,16 @@ except = [
   "core_regs._1171_",
   "core_regs._1172_",
   "core_regs._1173_",
+  "core_regs._1426_",
+  "core_regs._1427_",
+  "core_regs._1428_",
+  "core_regs._1429_",
+  "core_regs._1430_",
+  "core_regs._1431_",
+  "core_regs._1432_",
+  "core_regs._1433_",
+  "core_regs._1434_",
+  "core_regs._1435_",
   "core_regs._1465_",
   "core_regs._1466_",
   "core_regs._1467_",
@@ -351,21 +389,23 @@ except = [
 ]
 # END removed cells
 
-# ECO targets (specification, section 14.3), derived from the ECO stages'
-# own counts before each routing: the cells added are the new cones, their
-# edge buffers, the buffers of the placement repair and the buffers and
-# gate copies of the repair rounds; the cells removed are the old cones; no
-# release cell moves or changes size; and the nets rerouted are at most
-# those whose wires the stages took up.
+# ECO targets (specification, section 14.3), derived before routing from
+# the cone script's count of the patched netlist and the ECO stage's
+# counts on the release database: the cells added are the new cones and
+# their edge buffers, with at most a tenth of the cones' cells again for
+# the buffers, gate copies and slew buffers of repair; the cells removed
+# are the old cones; no release cell moves or changes size; and the nets
+# rerouted are at most those whose wires the placement stage took up, with
+# a tenth again for the repair rounds.
 [[goal]]
 figure = "cells_added"
-min    = 1163
-max    = 1163
+min    = 1284
+max    = 1401
 
 [[goal]]
 figure = "cells_removed"
-min    = 198
-max    = 198
+min    = 236
+max    = 236
 
 [[goal]]
 figure = "cells_moved"
@@ -377,4 +417,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 5980
+max    = 6528

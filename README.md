@@ -50,22 +50,14 @@ figures below are run r16's, and every one equals that of run r15.
 
 **Release 1.1 is not made yet.** It changes the counter write from a clear
 to a subtraction (specification, section 8.1) as a functional ECO of
-release 1.0 (section 14). The patch, its bench and model, the ECO stages
-and the ECO's sign-off configuration (`signoff/eepp_eco1.toml`, with its
-goals and frozen table) are in place, and the patched bench passes. No ECO
-database meets the targets yet. The best, attempt 10 of run r17 after one
-repair round on its extraction, misses setup at SS by 2.6 ps on 4 counter
-endpoints, and 23 pins of release nets that gained an edge buffer miss
-the slew limit at SS (up to 344.5 ps against 320 ps). On that database
-the sign-off command passed frozen (with the 198 removed cells as
-exceptions), equivalence against the resynthesised netlist, the ECO goals,
-routing, clocks and six more checks; the bench, DRC, LVS, IR drop, views
-and the rest were not run on it
-([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). Attempt 11, with
-the edge buffers beside their drivers, routed to −17.6 ps before repair,
-but neighbour nets routed again put 13 release pins over the slew limit,
-and its first repair round stopped on a router error (DRT-1231). The
-release run of release 1.1 has not run.
+release 1.0 (section 14): the counters take the write in the fetch cycle
+of the access, with the paths from the access registers timed over two
+cycles and checked by the RTL assertion `access_settled`. Attempt 14 of
+run r17 is the first ECO database that meets setup (+7.4 ps at SS), hold
+(+3.1 ps at FF) and the slew limit on the ECO stage's own extraction,
+after three repair rounds, with 1,364 cells added and 236 removed
+([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). Its views are
+committed in `views/eco1/`. The release run of release 1.1 has not run.
 
 ## Targets and results
 
@@ -198,14 +190,14 @@ After release 1.0, `make signoff` goes on with the counter ECO: the
 patched copy and its synthesis (`make eco-source`, `make eco-synth`), the
 ECO stages on the release 1.0 database (`make eco1`: the list of release
 nets that keep their wires, placement and repair of the new cones, their
-routing, three repair rounds on the extraction and the fillers), its GDS
+routing, five repair rounds on the extraction and the fillers), its GDS
 (`make eco1-gds`), its views into `build/eco1/views`, `signoff run
 signoff/eepp_eco1.toml --record`, and the own checks on the ECO database
 and the patched RTL. The release 1.0 sign-off and own checks run beside
 the ECO's layout stages, and the ECO's sign-off beside its own checks;
-`build/signoff-steps.txt` holds each step's verdict. Until an ECO database
-meets setup these steps fail, so `make signoff` fails after the release
-1.0 steps have passed.
+`build/signoff-steps.txt` holds each step's verdict. The ECO's views
+are written from the patched copy's constraints (`VIEWS_SDC_DIR`), which
+add the two-cycle paths of the counter writes.
 
 | Target                  | Check                                                             |
 |-------------------------|-------------------------------------------------------------------|
@@ -213,7 +205,7 @@ meets setup these steps fail, so `make signoff` fails after the release
 | `make check-final`      | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics |
 | `make scan-sim`         | shift through all nine chains of the final netlist                |
 | `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
-| `make bench-run`        | one bench run on the RTL in Verilator with assertions on; its fault makes the assertion `coefficients_settled` of the two-cycle coefficient paths fail |
+| `make bench-run`        | one bench run on the RTL in Verilator with assertions on (`BENCH_ROOT=build/eco1/src` for the patched copy); its faults make the assertions `coefficients_settled` and, on the patched copy, `access_settled` of the two-cycle paths fail |
 | `make pair-timing`      | two abutted copies, committed timing models and their early views against flat netlists of the build |
 
 Each check has a deliberate fault beside it (`*-fault` targets and the
@@ -226,8 +218,9 @@ now.
 TT and FF with their early views, the SDC of each mode, the netlist and
 the SPEF. All but the netlist and the SPEF are also committed in `views/`,
 and the sign-off run compares them with the ones just built. `make
-views-commit` copies a new build there. The committed views are those
-of release 1.0, and run r16 built them again equal. The integration notes
+views-commit` copies a new build there. The committed views in `views/`
+are those of release 1.0, and run r16 built them again equal; those of
+release 1.1 are in `views/eco1/`. The integration notes
 (section 6) describe them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
