@@ -15,3 +15,19 @@ eepp,setup_slack_ns,0.009978
 eepp,synth_cells,90316
 eepp,timed_endpoints,55520
 eepp,wire_length_um,501869
+eepp_eco1,bench_block_latency_cycles,23
+eepp_eco1,bench_positions_per_cycle,4
+eepp_eco1,cell_area_um2,13170.1
+eepp_eco1,core_area_um2,23024.5
+eepp_eco1,die_area_um2,23698.4
+eepp_eco1,excepted_endpoints,34756
+eepp_eco1,exceptions,12
+eepp_eco1,hold_slack_ns,0.003078
+eepp_eco1,max_delays_ns,10.889
+eepp_eco1,multicycles,3
+eepp_eco1,period_ns,0.889
+eepp_eco1,power_mw,57.8135
+eepp_eco1,setup_slack_ns,0.007391
+eepp_eco1,synth_cells,91378
+eepp_eco1,timed_endpoints,55520
+eepp_eco1,wire_length_um,520622
