@@ -10,8 +10,15 @@ EEPP post-processor: integration notes
 These notes describe release 1.0 of the macro, commit ``b3730ab``, which
 run r16 signed off. Every figure of run r15 given here was measured again
 in run r16 and is unchanged. Section 3.1 describes the counter change of
-release 1.1, which is being made as an ECO of release 1.0 and has not been
-signed off yet.
+release 1.1, which is made as an ECO of release 1.0. Its database
+(attempt 14 of run r17) passed the sign-off command on the development
+build, and its release run is run r18. Its views are in ``views/eco1/``,
+with the same ports, pins, pin order, outline and clock tree as release
+1.0 (the LEF and pin order equal release 1.0's). The timing models
+differ, and so do both SDC views: the func mode adds two-cycle paths
+inside the macro, and both modes name another reference register for
+the APB port budgets, since the register whose clock arrival lies
+nearest the mean changed.
 
 1. Placement
 ============
@@ -140,6 +147,11 @@ least under sustained traffic. A counter that has saturated at 65535 has
 already lost counts, and a core reset between the read and the write-back
 clears the counter, so the write-back can then remove events counted after
 the reset.
+
+Inside the macro a counter takes the write one core cycle later than the
+other registers, in the cycle before the APB reply is prepared, so the
+change is not visible on the APB port: an access takes as many APB and
+core cycles as in release 1.0.
 
 4. Power
 ========

@@ -31,7 +31,7 @@ r13    6           ECO         −11.9     −25.6       4.2       0         0  
 r14    6           ECO         −22.3     −129.5      0.5       0         0      --          stopped in ECO rerouting (DRT-1231)
 r15    6           GDS         10.0      0.0         4.3       0         0      13,050.2    SIGNOFF PASS; two-cycle coefficient paths
 r16    6           GDS         10.0      0.0         4.3       0         0      13,050.2    release 1.0, SIGNOFF PASS with --release
-r17    6           ECO         −2.6      −7.1        3.9       0         0      13,153.7    counter ECO: 4 endpoints and 23 slews miss
+r17    6           ECO         7.4       0.0         3.1       0         0      13,170.1    counter ECO attempt 14: SIGNOFF PASS
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -44,10 +44,10 @@ run r16 wrote again unchanged. The DRC
 count of run r09 is the router's markers after four iterations, and its
 timing is that of global routing. Rows r10 and r11 give the timing
 after the clock tree and its repair, with propagated clocks and placement
-parasitics. Row r17 gives attempt 10 of the counter ECO after one repair
-round, as the sign-off command timed it (setup at SS, hold at FF) with a
-subset of its checks; its area is the sign-off command's cell area, as
-in rows r15 and r16.
+parasitics. Row r17 gives attempt 14 of the counter ECO after three repair
+rounds, as the sign-off command timed it in its full run on the
+development build (setup at SS, hold at FF); its area is the sign-off
+command's cell area, as in rows r15 and r16.
 
 Records:
 

@@ -401,17 +401,66 @@ r16's byte for byte, and its ten committed views equal those in
 ``views/``. Its GDS differs from run r16's in bytes; the two were not
 compared further. The release run itself has not run.
 
+Sign-off of attempt 14
+======================
+
+``signoff run signoff/eepp_eco1.toml -j 8 --record`` ran every check on
+the final database of attempt 14 on the development build, after ``make
+eco1-gds`` and ``make views`` with the patched copy's constraints
+(``VIEWS_SDC_DIR=build/eco1/src/flow/constraints``) and ``make
+views-commit`` of those views into ``views/eco1/``. It took 15 min
+beside the own checks, and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS eepp_eco1: 31 passed; not applicable: antenna, levels, record
+
+``record`` was not applicable because ``--record`` wrote the figures into
+``runs/signoff.csv`` rather than comparing them. Figures of that run:
+
+=================================  ==============================================
+Figure                             Attempt 14 (release 1.0, run r16)
+=================================  ==============================================
+setup at SS / TT / FF              7.4 / 82.9 / 120.5 ps (10.0 / 84.3 / 121.4)
+hold at SS / TT / FF               23.4 / 13.4 / 3.1 ps (25.5 / 14.0 / 4.3)
+worst setup path at SS             ``g_counter[0].value[1]`` to ``g_counter[3].value[13]``
+worst slew at SS                   318 ps at ``lms/g_entry[20].value[43]`` SI (limit 320)
+clock skew                         57.0 ps
+static IR drop                     0.89% (6.2 mV)
+power, workload                    57.8 mW (58.0)
+cell area                          13,170.1 um2 (13,050.2)
+synthesized cells                  91,378 (90,316)
+cells added / removed              1,364 / 236 (targets 1,284 to 1,401 / 236)
+cells moved / resized              0 / 0
+nets rerouted                      5,836 (at most 6,528)
+coverage, lines / branches         99.47% / 98.65%
+mutants, all / control             100% / 95% (survivor 98 of release 1.0)
+faults                             2 of 2: the old clear fails the bench, and
+                                   the write in the decode cycle stops the
+                                   events run on ``access_settled``
+=================================  ==============================================
+
+The hold figure at FF, 3.1 ps against 4.3 ps in the release, is a
+release path in the LMS unit (``lms_error/error_e2[2]`` to
+``lms/read_e2[2]``), whose wires the ECO kept; the new wires beside it add
+capacitance. The worst slew at SS is 2 ps inside the limit.
+
+The project's own checks ran on the same database beside it:
+``check-floorplan`` 32 of 32, ``check-final`` 10 of 10 (insertion 316.7 ps
+at SS, skew 57.0 ps), ``scan-sim`` (9 chains, 10,876 flops, 3,761 shift
+steps), ``reset-xcheck`` on the patched RTL, and ``pair-timing`` with the
+views of ``views/eco1/`` (18 of 18; largest difference between models and
+flat netlists 2.3 ps), whose fault failed as it must.
+
 What stays open
 ===============
 
-- No ECO database meets setup and the slew limit yet, so the ECO's full
-  sign-off, its views and the release run of release 1.1 have not run.
-- The repair rounds do not converge: load splitting and gate copies judged
-  on the extraction before their nets are routed gained 10 to 40 ps less
-  than estimated, and round 2 of attempt 10 lost 9.3 ps.
-- The retry after ``DRT-1231`` does not work in the ECO stages: both times
-  it ran (attempts 2 and 11) detailed routing began again with about
-  30,000 violations.
-- The goals of ``signoff/eepp_eco1.toml`` are the targets of attempt 10
-  with its first repair round (specification, section 14.3). Another
-  attempt changes the cells added and the nets rerouted.
+- The release run of release 1.1 (a clean clone, ``make signoff`` in one
+  go, then ``signoff run --release`` on both configurations) is run r18.
+- The repair rounds converged in attempt 14 (three rounds), but the
+  split buffers are still judged on the extraction before their nets are
+  routed: rounds 1 and 2 gave back 15.9 and 8.5 ps of what they
+  reached on their estimates.
+- Hold at FF is 3.1 ps and the worst slew at SS 2 ps inside the limit, both
+  on release nets beside new wires, which the ECO cannot change without
+  touching release cells.

@@ -53,11 +53,15 @@ to a subtraction (specification, section 8.1) as a functional ECO of
 release 1.0 (section 14): the counters take the write in the fetch cycle
 of the access, with the paths from the access registers timed over two
 cycles and checked by the RTL assertion `access_settled`. Attempt 14 of
-run r17 is the first ECO database that meets setup (+7.4 ps at SS), hold
-(+3.1 ps at FF) and the slew limit on the ECO stage's own extraction,
-after three repair rounds, with 1,364 cells added and 236 removed
+run r17 is the ECO database: on the development build, `signoff run
+signoff/eepp_eco1.toml` gave `SIGNOFF PASS eepp_eco1: 31 passed` (setup
++7.4 ps at SS, hold +3.1 ps at FF, worst slew 318 ps against 320 ps),
+with 1,364 cells added, 236 removed, none moved or resized and 5,836 nets
+rerouted, and the project's own checks passed on it
 ([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). Its views are
-committed in `views/eco1/`. The release run of release 1.1 has not run.
+committed in `views/eco1/`. Its release run (run r18: a clean clone of
+commit `ba043f7`, `make signoff`, then `--release` on both
+configurations) has not finished, so release 1.1 is not signed off.
 
 ## Targets and results
 
