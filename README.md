@@ -120,6 +120,16 @@ Known weaknesses:
 - The ECO's bench checks a write to a saturated counter that is still
   counting against a range of about 45 counts, not an exact value, and its
   read and write-back loop in the workload run sees no FRAMING events.
+- In release 1.1 the margins left on release nets beside the ECO's new
+  wires are small: hold at FF +3.1 ps on an LMS path (4.3 ps in release
+  1.0) and the worst slew at SS 318 ps against 320 ps on an LMS scan
+  input. The ECO holds release cells, so it cannot widen them.
+- The ECO's repair rounds judge their split buffers on the extraction
+  before the new nets are routed; in attempt 14 rounds 1 and 2 lost 15.9
+  and 8.5 ps of their estimate once routed, and three rounds were needed.
+- The two-cycle paths of the counter writes rest on the RTL assertion
+  `access_settled` in the bench, not on a formal proof (specification,
+  section 14.1).
 - The config run's drain probes depend on where the two clocks stand when
   they start, so its counter checks keep the accesses and waits of
   release 1.0, and the new arithmetic checks are in the events run.
