@@ -10,9 +10,12 @@ EEPP post-processor: integration notes
 These notes describe release 1.0 of the macro, commit ``b3730ab``, which
 run r16 signed off. Every figure of run r15 given here was measured again
 in run r16 and is unchanged. Section 3.1 describes the counter change of
-release 1.1, which is made as an ECO of release 1.0. Its database
-(attempt 14 of run r17) passed the sign-off command on the development
-build, and its release run is run r18. Its views are in ``views/eco1/``,
+release 1.1, which is made as an ECO of release 1.0. Release 1.1 is
+commit ``f41b0f0``: run r18, its release run, built release 1.0 and the
+ECO from a clean clone in one ``make signoff``, and the sign-off command
+gave SIGNOFF PASS with ``--release`` for both configurations. Its
+database is that of attempt 14 of run r17, built again equal in every
+figure. Its views are in ``views/eco1/``, which run r18 built again equal,
 with the same ports, pins, pin order, outline and clock tree as release
 1.0 (the LEF and pin order equal release 1.0's). The timing models
 differ, and so do both SDC views: the func mode adds two-cycle paths
@@ -208,8 +211,9 @@ new build into ``views/``.
 
 The views now in ``views/`` are those of release 1.0, commit ``b3730ab``,
 on the fixed outline of section 1. They were written from the final
-database of run r15, and run r16, the release run, built them again equal
-from a clean clone. The table below lists the views.
+database of run r15, and runs r16 and r18, the release runs of releases
+1.0 and 1.1, built them again equal from a clean clone. The table below
+lists the views.
 
 =========================  ========  ==================================================
 View                       In views  Content

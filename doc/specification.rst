@@ -12,8 +12,10 @@ from a clean clone with the release bars. Its RTL is frozen at commit
 ``0aaef2f``, and every layout figure of run r16 equals that of run r15. A
 later RTL change needs a reason from a report, a review or a failing test,
 and the outline stays at the figures of section 13.1. Release 1.1 changes
-the counter write (section 8.1) as an ECO of release 1.0 (section 14). It
-has not been signed off yet.
+the counter write (section 8.1) as an ECO of release 1.0 (section 14).
+**Release 1.1** is commit ``f41b0f0``, which run r18 built (release 1.0
+and the ECO in one ``make signoff`` from a clean clone) and signed off
+with the release bars for both configurations.
 
 1. Design
 =========
@@ -1177,7 +1179,9 @@ nets rerouted               at most     5,934 nets taken up in step 8 (1,444 wit
 ==========================  ==========  ==========================================
 
 A net counts as rerouted when its wires differ from the release's, so a
-net that the router routes again the same way does not count.
+net that the router routes again the same way does not count. Run r18,
+the release run, gave 1,364 cells added, 236 removed, none moved or
+resized and 5,836 nets rerouted, the counts of attempt 14.
 ``signoff/eepp_eco1.toml`` holds these targets as goals, with the locked
 limits of release 1.0 unchanged, and a frozen table that keeps ports,
 pins, pin order, outline, clock tree and placement from the release

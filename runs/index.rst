@@ -32,15 +32,20 @@ r14    6           ECO         −22.3     −129.5      0.5       0         0  
 r15    6           GDS         10.0      0.0         4.3       0         0      13,050.2    SIGNOFF PASS; two-cycle coefficient paths
 r16    6           GDS         10.0      0.0         4.3       0         0      13,050.2    release 1.0, SIGNOFF PASS with --release
 r17    6           ECO         7.4       0.0         3.1       0         0      13,170.1    counter ECO attempt 14: SIGNOFF PASS
+r18    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    release 1.1, SIGNOFF PASS with --release
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
 r07, r12, r15 and r16 rows give the full sign-off runs on the final database
 (extracted parasitics, propagated clocks), and their DRC columns count
-router markers.
+router markers. Row r18 gives the ECO's final database of release 1.1,
+built with release 1.0 in one ``make signoff``; its release 1.0 figures
+equal row r16's.
 Areas are standard-cell areas without taps and macros. ``runs/signoff.csv``
 holds the figures that ``signoff run --record`` wrote in run r15, which
-run r16 wrote again unchanged. The DRC
+runs r16 and r18 wrote again unchanged, and the ECO configuration's
+figures from attempt 14 of run r17, which run r18 wrote again unchanged.
+The DRC
 count of run r09 is the router's markers after four iterations, and its
 timing is that of global routing. Rows r10 and r11 give the timing
 after the clock tree and its repair, with propagated clocks and placement

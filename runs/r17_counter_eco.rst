@@ -38,57 +38,57 @@ The table lists the attempts in order. Slack is setup WNS at SS on the
 stage's own extraction of the routed database, except where it says
 placement.
 
-=======  =========================================  ===========  ===============================================
-Attempt  Change                                     Cone cells   Result
-=======  =========================================  ===========  ===============================================
-1        new cells legalized where their pins pull  893          detailed routing 30,961, 17,051, 15,128
-         them                                                    violations in passes 0 to 2; stopped
-2        global placement of the new cells alone,   893          6,524 and 1,858 violations, then DRT-1231 on an
-         four sites of padding                                   untouched LMS flop; the retry began at 33,521
-2b       as 2, and the nets of every cell within    893          routed clean (7,205 nets) in 27.6 min;
-         1 um of a new cell routed again                         setup −421.7 ps
-3        RTL: the count event only selects between  991          placement −84.1 ps, repaired −15.7 ps; routed
-         two outcomes; repair of the new logic                   clean in 35.8 min; setup −628.2 ps
-4        new cells legalized from where their pins  991          repaired −15.7 ps on placement parasitics;
-         pull them, two sites of padding                         global routing of 5,100 nets unfinished after
-                                                                 26 min; stopped
-5        global placement with two sites of         991          −15.7 ps on placement parasitics, no repair
-         padding (12 threads, a probe)                           needed; global routing of 5,672 nets
-                                                                 unfinished after 22 min; stopped
-6        as 5; the nets without wires routed by      991          routed clean in 24.6 min (detailed routing
-         plain global routing with the release's                 15.7 min); setup −131.0 ps, hold +4.0 ps
+=======  ===========================================  ===========  ===============================================
+Attempt  Change                                       Cone cells   Result
+=======  ===========================================  ===========  ===============================================
+1        new cells legalized where their pins pull    893          detailed routing 30,961, 17,051, 15,128
+         them                                                      violations in passes 0 to 2; stopped
+2        global placement of the new cells alone,     893          6,524 and 1,858 violations, then DRT-1231 on an
+         four sites of padding                                     untouched LMS flop; the retry began at 33,521
+2b       as 2, and the nets of every cell within      893          routed clean (7,205 nets) in 27.6 min;
+         1 um of a new cell routed again                           setup −421.7 ps
+3        RTL: the count event only selects between    991          placement −84.1 ps, repaired −15.7 ps; routed
+         two outcomes; repair of the new logic                     clean in 35.8 min; setup −628.2 ps
+4        new cells legalized from where their pins    991          repaired −15.7 ps on placement parasitics;
+         pull them, two sites of padding                           global routing of 5,100 nets unfinished after
+                                                                   26 min; stopped
+5        global placement with two sites of           991          −15.7 ps on placement parasitics, no repair
+         padding (12 threads, a probe)                             needed; global routing of 5,672 nets
+                                                                   unfinished after 22 min; stopped
+6        as 5; the nets without wires routed by       991          routed clean in 24.6 min (detailed routing
+         plain global routing with the release's                   15.7 min); setup −131.0 ps, hold +4.0 ps
          layer adjustments, not incremental
-7        as 6, with a buffer on each release net     1,114        placement +51.2 ps on the new paths; routed
-         that feeds the new cones and repair to a                clean in 24.0 min; setup −86.6 ps; one repair
-         setup margin of 60 ps                                   round on the extraction: −19.9 ps, with release
-                                                                 LMS paths at −13.6 and −10.5 ps
-8        as 7, with the release nets on paths under  1,114        routed −97.2 ps; after one repair round
-         50 ps of setup slack kept wired                         (routed and extracted by hand) −5.9 ps, TNS
-                                                                 −21.4 ps, with no release path failing
-9        as 8, with the placement repair on twice    1,149        routed −68.7 ps, but hold at FF −6.5 ps on the
-         the platform's wire resistance and                      scan enable of two LMS flops whose net was
-         capacitance, to a margin of 20 ps                       routed again; stopped
-10       as 9, with the placement repair focused on  1,149        routed −23.5 ps, hold +3.9 ps; repair rounds
-         the counters' D pins, release nets under                on the extraction: round 1 −2.6 ps, round 2
-         20 ps of hold slack kept wired too, and                 −11.9 ps, round 3 stopped (ODB-0373)
+7        as 6, with a buffer on each release net      1,114        placement +51.2 ps on the new paths; routed
+         that feeds the new cones and repair to a                  clean in 24.0 min; setup −86.6 ps; one repair
+         setup margin of 60 ps                                     round on the extraction: −19.9 ps, with release
+                                                                   LMS paths at −13.6 and −10.5 ps
+8        as 7, with the release nets on paths under   1,114        routed −97.2 ps; after one repair round
+         50 ps of setup slack kept wired                           (routed and extracted by hand) −5.9 ps, TNS
+                                                                   −21.4 ps, with no release path failing
+9        as 8, with the placement repair on twice     1,149        routed −68.7 ps, but hold at FF −6.5 ps on the
+         the platform's wire resistance and                        scan enable of two LMS flops whose net was
+         capacitance, to a margin of 20 ps                         routed again; stopped
+10       as 9, with the placement repair focused on   1,149        routed −23.5 ps, hold +3.9 ps; repair rounds
+         the counters' D pins, release nets under                  on the extraction: round 1 −2.6 ps, round 2
+         20 ps of hold slack kept wired too, and                   −11.9 ps, round 3 stopped (ODB-0373)
          three repair rounds that split loads or
          clone gates
-11       as 10, with the edge buffers put back    1,143        routed −17.6 ps, hold +4.2 ps, 13 release pins
-         beside their drivers and load splitting                 over the slew limit at SS; round 1 stopped on
-         at 60 ps of slack                                       DRT-1231, its retry began with 28,231
-                                                                 violations; stopped
-12       RTL: the written counter chosen by         1,047        routed −42.1 ps; round 1 repaired to +7.1 ps
-         address bits 4 to 2 alone; detailed                     on its estimate; stopped for attempt 13
+11       as 10, with the edge buffers put back        1,143        routed −17.6 ps, hold +4.2 ps, 13 release pins
+         beside their drivers and load splitting                   over the slew limit at SS; round 1 stopped on
+         at 60 ps of slack                                         DRT-1231, its retry began with 28,231
+                                                                   violations; stopped
+12       RTL: the written counter chosen by           1,047        routed −42.1 ps; round 1 repaired to +7.1 ps
+         address bits 4 to 2 alone; detailed                       on its estimate; stopped for attempt 13
          routing in a session of its own
-13       RTL: a pair of subtractors for each        2,111        placement stopped on GPL-0305 at density 0.7;
-         counter                                                 with an overflow stop of 0.15, routed
-                                                                 −193.4 ps (nets of 28 to 39 fF); stopped
-14       RTL: one shared pair as in attempt 11,     1,168        routed −14.4 ps, hold +3.1 ps; rounds 1 to 3:
-         the counters written in the fetch cycle                 −8.5, −1.3 and +7.4 ps, TNS 0, hold +3.1 ps,
-         with two-cycle paths from the access                    no pin over the slew limit
+13       RTL: a pair of subtractors for each          2,111        placement stopped on GPL-0305 at density 0.7;
+         counter                                                   with an overflow stop of 0.15, routed
+                                                                   −193.4 ps (nets of 28 to 39 fF); stopped
+14       RTL: one shared pair as in attempt 11,       1,168        routed −14.4 ps, hold +3.1 ps; rounds 1 to 3:
+         the counters written in the fetch cycle                   −8.5, −1.3 and +7.4 ps, TNS 0, hold +3.1 ps,
+         with two-cycle paths from the access                      no pin over the slew limit
          registers; clock-gate enables rebuilt;
          slew buffers in the repair rounds
-=======  =========================================  ===========  ===============================================
+=======  ===========================================  ===========  ===============================================
 
 Attempt 1. The legalizer placed the 893 new cells within 9.1 um of where
 their pins pulled them. A count of the new cells in 5 um squares found up
@@ -456,7 +456,9 @@ What stays open
 ===============
 
 - The release run of release 1.1 (a clean clone, ``make signoff`` in one
-  go, then ``signoff run --release`` on both configurations) is run r18.
+  go, then ``signoff run --release`` on both configurations) is run r18,
+  which has a record of its own and built attempt 14 again equal in every
+  figure.
 - The repair rounds converged in attempt 14 (three rounds), but the
   split buffers are still judged on the extraction before their nets are
   routed: rounds 1 and 2 gave back 15.9 and 8.5 ps of what they

@@ -32,69 +32,78 @@ top-level clock, port and hold buffers are left uncoloured.
 
 The placed layout of the same run is in
 [doc/images/placed.png](doc/images/placed.png), with the same colours.
+Release 1.1 adds the counter ECO to this layout:
+[doc/images/eco1_attempt14.png](doc/images/eco1_attempt14.png) shows its
+new cells in red beside the counters (`make eco1-image`). From run r18's
+final databases, both the routed picture above and this one were written
+again equal byte for byte.
 
 ## Status
 
-**Signed off, release 1.0.** Release 1.0 is commit `b3730ab`. Run r16, the
-release run, built it in one `make signoff` from a clean clone into an
-empty build folder at `THREADS=8` and `SIGNOFF_JOBS=8`, in 2 h 37 min.
-The sign-off command gave `SIGNOFF PASS eepp: 30 passed`, and the
-project's own floorplan, final, scan, reset and pair checks passed in the
-same build. `signoff run signoff/eepp.toml --release` on that build gave
-`SIGNOFF PASS eepp: 31 passed`
-([runs/r16_release.rst](runs/r16_release.rst)). Nothing stands in a
-pending list. The RTL of release 1.0 is frozen at commit `0aaef2f`
-(specification, section 12), and the outline at 188.352 x 125.820 um
-(section 13.1) is the `die_area_um2` goal of the locked limits. The
-figures below are run r16's, and every one equals that of run r15.
+**Signed off, release 1.1.** Release 1.1 is commit `f41b0f0`, and it is
+an ECO of release 1.0. Run r18, its release run, built both from a clean
+clone into an empty build folder in one `make signoff` at `THREADS=8` and
+`SIGNOFF_JOBS=8`, in 3 h 3 min: release 1.0 from synthesis to GDS, then
+the counter ECO on its final database (86.8 min), each with its views,
+its sign-off and the project's own checks. `signoff run --release` on
+that build gave `SIGNOFF PASS eepp: 31 passed` and `SIGNOFF PASS
+eepp_eco1: 32 passed`, and the own floorplan, final, scan, reset and pair
+checks passed on both databases
+([runs/r18_release11.rst](runs/r18_release11.rst)). The ECO added 1,364
+cells, removed 236, moved and resized none, and rerouted 5,836 nets,
+within the targets that the specification derives before routing
+(section 14.3). Nothing stands in a pending list.
 
-**Release 1.1 is not made yet.** It changes the counter write from a clear
-to a subtraction (specification, section 8.1) as a functional ECO of
-release 1.0 (section 14): the counters take the write in the fetch cycle
-of the access, with the paths from the access registers timed over two
-cycles and checked by the RTL assertion `access_settled`. Attempt 14 of
-run r17 is the ECO database: on the development build, `signoff run
-signoff/eepp_eco1.toml` gave `SIGNOFF PASS eepp_eco1: 31 passed` (setup
-+7.4 ps at SS, hold +3.1 ps at FF, worst slew 318 ps against 320 ps),
-with 1,364 cells added, 236 removed, none moved or resized and 5,836 nets
-rerouted, and the project's own checks passed on it
-([runs/r17_counter_eco.rst](runs/r17_counter_eco.rst)). Its views are
-committed in `views/eco1/`. Its release run (run r18: a clean clone of
-commit `ba043f7`, `make signoff`, then `--release` on both
-configurations) has not finished, so release 1.1 is not signed off.
+Release 1.1 changes the counter write from a clear to a subtraction
+(specification, section 8.1): the counters take the write in the fetch
+cycle of the access, with the paths from the access registers timed over
+two cycles and checked by the RTL assertion `access_settled` (section
+14.1). Its views are committed in `views/eco1/`, and the integration
+notes say what changed for software.
+
+Release 1.0 is commit `b3730ab` (run r16), and stays buildable: `make
+gds` builds its database, `signoff/eepp.toml` signs it off with its
+views in `views/`, and run r18 built it again with every figure of run
+r16. Its RTL is frozen at commit `0aaef2f` (specification, section 12),
+and the outline at 188.352 x 125.820 um (section 13.1) is the
+`die_area_um2` goal of the locked limits.
 
 ## Targets and results
 
 The table lists the targets of the specification against the measured
-results of the current design, with the run that gave each figure. Runs are
+results of release 1.1, with the run that gave each figure; the record of
+run r18 also gives release 1.0's figures beside them. Runs are
 described in [runs/](runs/index.rst). Timing is the sign-off command's, on
 the final database with extracted parasitics and propagated clocks; clock
 figures are those of `make check-final` on the same database.
 
 | Target                               | Limit                  | Measured, current design                  | Run   | Status |
 |--------------------------------------|------------------------|-------------------------------------------|-------|--------|
-| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r16 bench | met |
-| Block latency                        | at most 26 cycles      | 23                                        | r16 bench | met |
-| Bench runs on RTL                    | all pass               | 16 of 16 items                            | r16   | met    |
-| Gate-level runs                      | all pass               | 24 of 24 items (synthesis and final netlists) | r16 | met |
-| Coverage, lines / branches           | 90%                    | 99.46% / 98.60%                           | r16   | met    |
-| Mutants, all modules / control       | 85% / 70%              | 100% / 95% (survivor 98, section 11.1)    | r16   | met    |
-| Setup, SS / TT / FF                  | slack ≥ 0              | 10.0 / 84.3 / 121.4 ps                    | r16   | met    |
-| Hold, SS / TT / FF                   | slack ≥ 0              | 25.5 / 14.0 / 4.3 ps                      | r16   | met    |
-| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 315.8 / 255.1 / 225.5 ps                  | r16   | met    |
-| Clock skew, SS / TT / FF             | at most 80 ps          | 56.9 / 52.5 / 51.8 ps                     | r16   | met    |
-| West and east port registers         | within 40 ps           | 14.8 / 15.4 / 16.3 ps                     | r16   | met    |
-| SLVT share                           | at most 28%            | 17.8% of the final cells                  | r16   | met    |
-| Placed cells                         | about 89,000           | 88,238 after placement, 91,110 final (synthesis 90,316) | r16 | met |
-| Outline                              | 1.5:1, 54% at floorplan | 188.352 x 125.820 um, 23,698.4 um2, 54.2% | r16  | met    |
-| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r16   | met    |
-| Routing, DRC, LVS                    | no marker, no open     | 0 router markers; drc and lvs pass        | r16   | met    |
-| Static IR drop, VDD / VSS            | 1.0% each of the 2%    | 0.81% / 0.89%                             | r16   | met    |
-| Power, workload                      | no limit               | 58.0 mW                                   | r16   | reported |
-| Crossings, equivalence, exceptions   | as the sign-off command judges | pass                              | r16   | met    |
-| Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown             | r16   | met    |
-| Scan shift                           | 9 chains               | 8 x 1,349 to 1,350 and 79 flops, all pass | r16   | met    |
-| Pair timing against flat netlists    | within 15 ps           | largest 2.3 ps setup, 1.7 ps hold (SS); 41 paths a corner pass | r16   | met    |
+| Throughput                           | 4.0 positions/cycle    | 4.0                                       | r18 bench | met |
+| Block latency                        | at most 26 cycles      | 23                                        | r18 bench | met |
+| Bench runs on RTL                    | all pass               | 16 of 16 items, with the counter tests    | r18   | met    |
+| Gate-level runs                      | all pass               | 24 of 24 items (synthesis and final netlists) | r18 | met |
+| Coverage, lines / branches           | 90%                    | 99.47% / 98.65%                           | r18   | met    |
+| Mutants, all modules / control       | 85% / 70%              | 100% / 95% (survivor 98, section 11.1)    | r18   | met    |
+| Setup, SS / TT / FF                  | slack ≥ 0              | 7.4 / 82.9 / 120.5 ps                     | r18   | met    |
+| Hold, SS / TT / FF                   | slack ≥ 0              | 23.4 / 13.4 / 3.1 ps                      | r18   | met    |
+| Clock insertion delay, SS / TT / FF  | at most 350 ps         | 316.7 / 255.9 / 226.2 ps                  | r18   | met    |
+| Clock skew, SS / TT / FF             | at most 80 ps          | 57.0 / 52.6 / 51.9 ps                     | r18   | met    |
+| West and east port registers         | within 40 ps           | 15.5 / 15.9 / 16.8 ps                     | r18   | met    |
+| SLVT share                           | at most 28%            | 18.6% of the final cells                  | r18   | met    |
+| Placed cells                         | about 89,000           | 88,238 after placement, 92,238 final after the ECO (synthesis of the patched RTL 91,378) | r18 | met |
+| Outline                              | 1.5:1, 54% at floorplan | 188.352 x 125.820 um, 23,698.4 um2, 54.2% | r18  | met    |
+| Pins, macros, chains, layers         | floorplan targets      | 32 of 32 checks pass                      | r18   | met    |
+| Routing, DRC, LVS                    | no marker, no open     | 0 router markers; drc and lvs pass        | r18   | met    |
+| Static IR drop, VDD / VSS            | 1.0% each of the 2%    | 0.81% / 0.89%                             | r18   | met    |
+| Power, workload                      | no limit               | 57.8 mW                                   | r18   | reported |
+| Crossings, equivalence, exceptions   | as the sign-off command judges | pass                              | r18   | met    |
+| Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown (patched RTL) | r18   | met    |
+| Scan shift                           | 9 chains               | 8 x 1,349 to 1,350 and 79 flops, all pass | r18   | met    |
+| Pair timing against flat netlists    | within 15 ps           | largest 2.3 ps setup, 1.7 ps hold (SS); 41 paths a corner pass | r18   | met    |
+| ECO cells added / removed            | 1,284 to 1,401 / 236 (section 14.3) | 1,364 / 236                  | r18   | met    |
+| ECO cells moved / resized            | 0 / 0                  | 0 / 0                                     | r18   | met    |
+| ECO nets rerouted                    | at most 6,528          | 5,836                                     | r18   | met    |
 
 The planned size was corrected from 50,000 to about 89,000 placed cells
 (specification, section 12), with `NUM_EVENTS` at its lowest value of 6.
@@ -182,7 +191,10 @@ by default all of the machine's. The run ends with the result and time of
 each step and a line `N passed, N failed`. On this machine `.ci/run` on
 commit `8cd30d4`, with `CI_THREADS=6` beside an ECO run, took 42 minutes
 (10 passed, 0 failed), of which placement took 38. The eco-bench step took
-50 s and ran beside placement. The record of run r16 gives the earlier CI
+50 s and ran beside placement. On the machine of run r18, `.ci/run` on
+commit `f41b0f0` with an empty HOME, beside the first stages of that run,
+took 1,269 s (21 min; 10 passed, 0 failed; placement 1,202 s, eco-bench
+23 s). The record of run r16 gives the earlier CI
 times ([runs/r16_release.rst](runs/r16_release.rst)).
 
 The sign-off command is
@@ -194,11 +206,12 @@ detailed routing, two ECO rounds on the routed database, fillers and the
 final views), builds the hand-off views (`make views`), runs `signoff run
 signoff/eepp.toml --record` with every check in both modes and at every
 corner, and then the project's own checks, which `signoff` does not make.
-It fails when any step fails. From a clean clone it took 2 h 37 min at
-`THREADS=8` and `SIGNOFF_JOBS=8` (run r16). The release bars are then
-checked on the same build with
+It fails when any step fails. From a clean clone, with the ECO below,
+it took 3 h 3 min at `THREADS=8` and `SIGNOFF_JOBS=8` (run r18). The
+release bars are then checked on the same build with
 
-    signoff run signoff/eepp.toml --release
+    signoff run signoff/eepp.toml --release --out build/signoff-release/eepp
+    signoff run signoff/eepp_eco1.toml --release --out build/signoff-release/eepp_eco1
 
 After release 1.0, `make signoff` goes on with the counter ECO: the
 patched copy and its synthesis (`make eco-source`, `make eco-synth`), the
@@ -233,8 +246,9 @@ TT and FF with their early views, the SDC of each mode, the netlist and
 the SPEF. All but the netlist and the SPEF are also committed in `views/`,
 and the sign-off run compares them with the ones just built. `make
 views-commit` copies a new build there. The committed views in `views/`
-are those of release 1.0, and run r16 built them again equal; those of
-release 1.1 are in `views/eco1/`. The integration notes
+are those of release 1.0, and runs r16 and r18 built them again equal;
+those of release 1.1 are in `views/eco1/`, and run r18 built them again
+equal. The integration notes
 (section 6) describe them.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
