@@ -84,7 +84,7 @@ ID    Severity  Failing case                                          Fix       
 23    moderate  Table writes are taken only when disabled and idle,   Configuration needs the enable clear and the block    config
                 so a write can never take an update slot and the      idle, and the dropped-update rule is removed.
                 dropped-update branch is dead.
-24    minor     A core reset in mid-traffic: the rule that keeps the  The master write is held off while the synchronized  reset_core (adapt_reset)
+24    minor     A core reset in mid-traffic: the rule that keeps the  The master write is held off while the synchronized   reset_core (adapt_reset)
                 master and lane tables equal, and which update is     reset is asserted, and the lane write that follows
                 the last, were not stated.                            a master write is always made (section 3.1).
 25    minor     The symbol c named the sector cycle, the feed cycle   Sections 7.3 and 8 use t and L for the feed cycle     none (text)
@@ -92,10 +92,10 @@ ID    Severity  Failing case                                          Fix       
                 count.
 26    minor     The block latency and the LMS edges were given more   Each figure is given once, the LMS edges in the       none (text)
                 than once.                                            table of section 7.3.
-27    minor     "The block is idle" could be read as the 64-position  Section 8 says the macro is idle or busy.            none (text)
+27    minor     "The block is idle" could be read as the 64-position  Section 8 says the macro is idle or busy.             none (text)
                 parity block, which would admit a write between two
                 blocks of a sector.
-28    minor     The size of 89,000 placed cells named no run and was  Section 12 calls it an estimate and cites run r01.   first placed run
+28    minor     The size of 89,000 placed cells named no run and was  Section 12 calls it an estimate and cites run r01.    first placed run
                 not marked as an estimate.
 29    moderate  A one-cycle sector makes no update, so "busy until    Section 8 gives edge L + 41 for a sector that makes   config
                 its last update is written" and "falls at L + 50"     no update, where the busy register falls.

@@ -102,15 +102,15 @@ from 241.4 to 313.3 ps: a bypass moves its buffer's loads onto the net
 above, which slowed the neighbouring branches by up to 9 ps. The window is
 now set once.
 
-=================================  ==============  ==============
-Figure (tree stage report)         Run r10         Run r11
-=================================  ==============  ==============
+=================================  ==================  ==================
+Figure (tree stage report)         Run r10             Run r11
+=================================  ==================  ==================
 arrival spread, SS / TT / FF (ps)  69.8 / 54.3 / 46.7  45.9 / 39.9 / 37.7
-latest arrival, SS (ps)            300.2           282.9
-feed window, SS (ps)               17.3            17.3
-setup WNS / TNS at SS (ps)         −18.4 / −63.3   0.5 / 0.0
-hold WNS at FF (ps)                7.4             7.4
-=================================  ==============  ==============
+latest arrival, SS (ps)            300.2               282.9
+feed window, SS (ps)               17.3                17.3
+setup WNS / TNS at SS (ps)         −18.4 / −63.3       0.5 / 0.0
+hold WNS at FF (ps)                7.4                 7.4
+=================================  ==================  ==================
 
 Run r11 went on to global routing at four threads for a first look. The
 full run on this tree, from a clean checkout at eight threads, is run r12.
