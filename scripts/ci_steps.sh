@@ -58,6 +58,8 @@ rtl_steps() {
   step bench        make --no-print-directory bench SIGNOFF_JOBS=$bench_jobs
   step reset-xcheck make --no-print-directory reset-xcheck
   step eco-bench    make --no-print-directory eco-bench SIGNOFF_JOBS=$bench_jobs
+  # After eco-bench, which writes the ECO's patched copy that two proofs read
+  step prove        make --no-print-directory -j 3 prove
 }
 
 echo "threads $threads: bench $bench_jobs, layout $layout_threads, early $early_jobs, scan simulation $scan_jobs"
@@ -77,7 +79,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names=(model vectors bench reset-xcheck eco-bench place early check-floorplan check-floorplan-fault scan-sim)
+names=(model vectors bench reset-xcheck eco-bench prove place early check-floorplan check-floorplan-fault scan-sim)
 passed=0
 failed=0
 failures=()
