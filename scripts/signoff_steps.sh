@@ -57,6 +57,7 @@ release_checks() {
   step reset-xcheck      make --no-print-directory reset-xcheck
   step pair-timing       make --no-print-directory pair-timing
   step pair-timing-fault make --no-print-directory pair-timing-fault
+  step prove-release     make --no-print-directory prove-release
 }
 
 # The release branch's make checks the release stages' hashes, so the ECO
@@ -74,6 +75,8 @@ eco_checks() {
   step eco1-reset-xcheck      make --no-print-directory reset-xcheck XCHECK_SOURCE=$eco/src XCHECK_DIR=$eco/reset-xcheck
   step eco1-pair-timing       make --no-print-directory pair-timing "${eco_views[@]}"
   step eco1-pair-timing-fault make --no-print-directory pair-timing-fault "${eco_views[@]}"
+  step eco1-prove             make --no-print-directory prove-eco1
+  step prove-fault            make --no-print-directory prove-fault
 }
 
 # ----------------------------------------------------------------------------
