@@ -219,13 +219,20 @@ $(out)/5_route.odb: $(out)/route.hash | flow/scripts/detail_route.tcl
 # nets of changed cells are routed again.
 eco: $(out)/5_eco.odb
 
-$(out)/5_route.spef: flow/scripts/extract.tcl $(out)/5_route.odb
+# The extraction follows the content of its inputs, as the stages do. Its
+# SPEF carries the date of the run, so the ECO round below hashes the
+# extraction's inputs in its place and takes the SPEF as an order-only
+# prerequisite.
+$(out)/extract.hash: $(out)/5_route.odb flow/scripts/extract.tcl FORCE
+	$(hash_inputs)
+
+$(out)/5_route.spef: $(out)/extract.hash | flow/scripts/extract.tcl
 	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
-	  -log $(out)/logs/5_extract.log $<
+	  -log $(out)/logs/5_extract.log flow/scripts/extract.tcl
 
 # Two rounds, each repairing on the extracted wires of the one before. A
 # round that finds every check met passes its database on unchanged.
-$(out)/eco_1.hash: $(out)/5_route.odb $(out)/5_route.spef flow/scripts/eco.tcl $(stage_common) FORCE
+$(out)/eco_1.hash: $(out)/5_route.odb $(out)/extract.hash flow/scripts/eco.tcl $(stage_common) FORCE | $(out)/5_route.spef
 	$(hash_inputs)
 
 $(out)/5_eco_1.odb: $(out)/eco_1.hash | flow/scripts/eco.tcl
