@@ -627,6 +627,64 @@ tool has proved it.
 With this mutant alive, the control figure of runs r15 and r16 is 95%
 against the 70% limit, and every other drawn mutant is caught.
 
+11.2 Proofs of the two-cycle paths
+----------------------------------
+
+The two groups of two-cycle paths (sections 13.6 and 14.1) rest on the RTL
+assertions ``coefficients_settled`` and ``access_settled``. The bench
+checks them in every run, and ``make prove`` also proves them for every
+input sequence of the functional mode (``scripts/prove.py``). It reads the
+RTL with the bench's clock-gate and register-file models and the
+environment ``tb/formal/eepp_formal.sv``, and runs SymbiYosys with the
+Yices solver on two designs:
+
+- the RTL of release 1.0, with ``coefficients_settled``;
+- the ECO's patched copy (release 1.1), with both assertions.
+
+The environment holds ``scan_en`` low, as the functional constraints do,
+and ``rst_n`` low for the first three core cycles; after that every input,
+the reset among them, is free in every cycle. The request, address, write
+data and direction from the APB slave, the synchronized APB reset and the
+read data of the five register files are cut, so that each takes any value
+in any core cycle. That covers every sequence that the APB side and the
+memories can give, and more, and leaves one clock: the clock gates become
+clock enables (``formalff -declockgate``). Each proof has two tasks:
+
+- a proof by k-induction to depth 10, base case and induction step, which
+  must end in ``successful proof by k-induction``;
+- a cover task, which must reach the enable of every assertion from reset
+  (``chformal -coverenable``), so that no assertion holds only because its
+  condition never comes. The correlator bank's enable needs a write of the
+  enable bit and a sector, and is first reached 18 cycles after the start;
+  the counter write's is first reached after 9.
+
+The script also checks that the design holds exactly the assertions named.
+Three faults must make a bounded check to 40 cycles fail on the assertion
+named (``make prove-fault``):
+
+- ``tests/faults/coefficient_change.patch``, in which a tap changes with
+  each token, fails ``coefficients_settled``;
+- ``tests/faults/config_write_while_busy.patch``, in which a configuration
+  write is accepted while a sector is still in flight once the enable is
+  clear, fails ``coefficients_settled`` 18 cycles after the start;
+- ``tests/faults/counter_write_decode.patch`` (on the patched copy), in
+  which the counters take the write in the decode cycle, fails
+  ``access_settled``.
+
+Run as the proof of a design rather than as a fault, the release 1.0 RTL
+with the busy fault passes the base case to depth 10 and fails the
+induction step, and the script reports the proof as failed; asked for
+``access_settled`` on the release 1.0 RTL, which lacks it, the script
+fails as well. A run of ``make prove -j4`` on this machine (run r19)
+took 85 s, and CI runs it after the ECO's bench, beside placement.
+
+What the proofs do not show: they are made on the RTL, not on the netlist,
+which the sign-off command's equivalence check ties to the RTL; the APB
+side and the register files are free rather than modelled, so a failure
+could be one that the real sides never give (none was found); and they say
+nothing of the paths' timing, which the constraints and the sign-off
+command judge.
+
 12. Size
 ========
 
@@ -992,7 +1050,8 @@ paths, with hold at the launch edge. The RTL asserts the condition
 (``coefficients_settled`` in the correlator bank: whenever the edge 10
 clock gate is open for a valid token, no coefficient changed at the edge
 before), so every bench run checks it, and a planted fault that changes a
-tap while tokens flow makes the assertion fail. A capture that the core
+tap while tokens flow makes the assertion fail. ``make prove`` proves the
+assertion for every input sequence of the functional mode (section 11.2). A capture that the core
 reset opens may take mixed coefficients; it is harmless, since every
 product register is written again at the first valid edge. On the routed
 database of run r14 these paths held the five worst setup endpoints, up
@@ -1066,7 +1125,9 @@ eepp_func.sdc`` of the copy), and the RTL assertion ``access_settled``
 checks at every counter write of every bench run that the access
 registers did not change at the edge before it. The fault
 ``tests/faults/counter_write_decode.patch`` moves the write back to the
-decode cycle, and the assertion stops the events run. The write's cycle
+decode cycle, and the assertion stops the events run. ``make prove``
+proves the assertion on the patched copy for every input sequence of the
+functional mode (section 11.2). The write's cycle
 is internal: the APB reply follows the fetch cycle as in release 1.0, and
 an event in the decode cycle is counted before the write. With the write
 in the decode cycle, the access registers began the worst routed path of

@@ -33,6 +33,7 @@ r15    6           GDS         10.0      0.0         4.3       0         0      
 r16    6           GDS         10.0      0.0         4.3       0         0      13,050.2    release 1.0, SIGNOFF PASS with --release
 r17    6           ECO         7.4       0.0         3.1       0         0      13,170.1    counter ECO attempt 14: SIGNOFF PASS
 r18    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    release 1.1, SIGNOFF PASS with --release
+r19    6           proofs      --        --          --        --        --     --          two-cycle path assertions proved in CI
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -52,7 +53,9 @@ after the clock tree and its repair, with propagated clocks and placement
 parasitics. Row r17 gives attempt 14 of the counter ECO after three repair
 rounds, as the sign-off command timed it in its full run on the
 development build (setup at SS, hold at FF); its area is the sign-off
-command's cell area, as in rows r15 and r16.
+command's cell area, as in rows r15 and r16. Row r19 is the CI run that
+first ran the proofs of the two-cycle paths (``make prove``); it builds
+no layout beyond placement, and its layout columns stay empty.
 
 Records:
 
@@ -72,3 +75,5 @@ Records:
 - ``r15_closure.rst``
 - ``r16_release.rst``
 - ``r17_counter_eco.rst``
+- ``r18_release11.rst``
+- ``r19_proofs.rst``

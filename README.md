@@ -98,6 +98,7 @@ figures are those of `make check-final` on the same database.
 | Static IR drop, VDD / VSS            | 1.0% each of the 2%    | 0.81% / 0.89%                             | r18   | met    |
 | Power, workload                      | no limit               | 57.8 mW                                   | r18   | reported |
 | Crossings, equivalence, exceptions   | as the sign-off command judges | pass                              | r18   | met    |
+| Two-cycle paths (section 11.2)       | assertion holds for every input | `coefficients_settled` and `access_settled` proved by k-induction; 3 faults fail | r19 | met |
 | Four-state reset (R7)                | no unknown control output | 13,760 values, 0 unknown (patched RTL) | r18   | met    |
 | Scan shift                           | 9 chains               | 8 x 1,349 to 1,350 and 79 flops, all pass | r18   | met    |
 | Pair timing against flat netlists    | within 15 ps           | largest 2.3 ps setup, 1.7 ps hold (SS); 41 paths a corner pass | r18   | met    |
@@ -112,9 +113,11 @@ Known weaknesses:
 
 - Control mutant 98 survives. The argument that it changes no output was
   made by reading the RTL and is not proved (specification, section 11.1).
-- The two-cycle paths from the correlator coefficients rest on the RTL
-  assertion `coefficients_settled`, not on a formal proof (specification,
-  section 13.6).
+- The proofs of the two-cycle paths (`make prove`) are made on the RTL,
+  with the APB side and the register files' read data free in every cycle
+  rather than modelled. They do not cover the netlist, which the sign-off
+  command's equivalence check ties to the RTL (specification, section
+  11.2).
 - The clock balance pass does not always converge, because a bypass slows
   the siblings on the net above it (specification, section 13.5).
 - The register files have a typical timing view only, so every path that
@@ -136,9 +139,6 @@ Known weaknesses:
 - The ECO's repair rounds judge their split buffers on the extraction
   before the new nets are routed; in attempt 14 rounds 1 and 2 lost 15.9
   and 8.5 ps of their estimate once routed, and three rounds were needed.
-- The two-cycle paths of the counter writes rest on the RTL assertion
-  `access_settled` in the bench, not on a formal proof (specification,
-  section 14.1).
 - The config run's drain probes depend on where the two clocks stand when
   they start, so its counter checks keep the accesses and waits of
   release 1.0, and the new arithmetic checks are in the events run.
@@ -149,7 +149,7 @@ Known weaknesses:
 |-------------|----------------------------------------------------------------|
 | `rtl/`      | SystemVerilog RTL of release 1.0, one module per file, top module `eepp` |
 | `eco/`      | the counter ECO of release 1.1: patch of RTL, bench and model, and its synthesis settings |
-| `tb/`       | self-checking testbench and the SRAM behavioural models        |
+| `tb/`       | self-checking testbench, the SRAM behavioural models and the environment of the formal proofs |
 | `model/`    | bit-exact reference model and its self-test                    |
 | `tests/`    | generated vectors with their generator, and deliberate faults  |
 | `flow/`     | constraints by mode, ORFS synthesis settings, Tcl flow stages  |
@@ -168,6 +168,7 @@ The project needs these tools, as installed on the build machine:
 - OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), OpenROAD and
   Yosys with `read_slang`;
 - Verilator and Icarus Verilog;
+- SymbiYosys (`sby`, `yosys-smtbmc`) with the Yices solver (`yices-smt2`);
 - KLayout, Python 3 and GNU make.
 
 ## Use
@@ -178,9 +179,10 @@ The test command, which CI runs on every landing, is
 
 It runs the model's self-test, compares the committed vectors with fresh
 ones, and runs `signoff run signoff/eepp.toml --only
-lock,design,bench,mutants,coverage`, the four-state reset simulation and
+lock,design,bench,mutants,coverage`, the four-state reset simulation,
 the bench of the ECO's patched copy (`make eco-bench`, which runs `signoff
-run signoff/eepp_eco1.toml --only lock,design,bench`) while it builds the
+run signoff/eepp_eco1.toml --only lock,design,bench`) and the proofs of the
+two-cycle paths with their faults (`make prove`) while it builds the
 layout through placement
 and scan stitching (`build/eepp/3_place.odb`, without the report and
 picture of `make place`). On the placed database it then runs four steps
@@ -194,7 +196,10 @@ commit `8cd30d4`, with `CI_THREADS=6` beside an ECO run, took 42 minutes
 50 s and ran beside placement. On the machine of run r18, `.ci/run` on
 commit `f41b0f0` with an empty HOME, beside the first stages of that run,
 took 1,269 s (21 min; 10 passed, 0 failed; placement 1,202 s, eco-bench
-23 s). The record of run r16 gives the earlier CI
+23 s). With the proofs, `.ci/run` on commit `e201484` with an empty HOME
+(run r19), beside a copy of an 18 GB build folder and two short proof
+runs, took 1,526 s (25 min; 11 passed, 0 failed; placement 1,437 s,
+prove 109 s, which ended before placement did). The record of run r16 gives the earlier CI
 times ([runs/r16_release.rst](runs/r16_release.rst)).
 
 The sign-off command is
@@ -205,7 +210,8 @@ It builds the layout to GDS (`make gds`: placement, clock tree, global and
 detailed routing, two ECO rounds on the routed database, fillers and the
 final views), builds the hand-off views (`make views`), runs `signoff run
 signoff/eepp.toml --record` with every check in both modes and at every
-corner, and then the project's own checks, which `signoff` does not make.
+corner, and then the project's own checks, which `signoff` does not make,
+among them the proofs of `make prove` on both designs and their faults.
 It fails when any step fails. From a clean clone, with the ECO below,
 it took 3 h 3 min at `THREADS=8` and `SIGNOFF_JOBS=8` (run r18). The
 release bars are then checked on the same build with
@@ -233,6 +239,7 @@ add the two-cycle paths of the counter writes.
 | `make scan-sim`         | shift through all nine chains of the final netlist                |
 | `make reset-xcheck`     | four-state reset simulation in Icarus (review finding R7)         |
 | `make bench-run`        | one bench run on the RTL in Verilator with assertions on (`BENCH_ROOT=build/eco1/src` for the patched copy); its faults make the assertions `coefficients_settled` and, on the patched copy, `access_settled` of the two-cycle paths fail |
+| `make prove`            | proofs of the assertions `coefficients_settled` (release 1.0 and the ECO's copy) and `access_settled` (the ECO's copy) by k-induction, with a cover of each assertion's enable; `make prove-fault` runs the three faults on which they must fail (specification, section 11.2) |
 | `make pair-timing`      | two abutted copies, committed timing models and their early views against flat netlists of the build |
 
 Each check has a deliberate fault beside it (`*-fault` targets and the
