@@ -34,6 +34,7 @@ r16    6           GDS         10.0      0.0         4.3       0         0      
 r17    6           ECO         7.4       0.0         3.1       0         0      13,170.1    counter ECO attempt 14: SIGNOFF PASS
 r18    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    release 1.1, SIGNOFF PASS with --release
 r19    6           proofs      --        --          --        --        --     --          two-cycle path assertions proved in CI
+r20    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    make signoff with proofs: 21 of 21 pass
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -55,7 +56,9 @@ rounds, as the sign-off command timed it in its full run on the
 development build (setup at SS, hold at FF); its area is the sign-off
 command's cell area, as in rows r15 and r16. Row r19 is the CI run that
 first ran the proofs of the two-cycle paths (``make prove``); it builds
-no layout beyond placement, and its layout columns stay empty.
+no layout beyond placement, and its layout columns stay empty. Row r20
+ran ``make signoff`` with the proofs on a copy of run r18's build folder;
+its databases are equal to run r18's.
 
 Records:
 
@@ -77,3 +80,4 @@ Records:
 - ``r17_counter_eco.rst``
 - ``r18_release11.rst``
 - ``r19_proofs.rst``
+- ``r20_signoff_proofs.rst``

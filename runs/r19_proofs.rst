@@ -64,6 +64,7 @@ Run in the development tree with the script as committed in ``e201484``:
 What was not run
 ================
 
-``make signoff`` has not run with the proof steps from a clean clone. Run
-r18's release figures stand; the proofs add no figure to the sign-off
-command's checks.
+Run r19 built no layout past placement and ran no sign-off. ``make
+signoff`` with the proofs as own checks ran in run r20, on a copy of run
+r18's build folder, not from an empty one. Run r18's release figures
+stand; the proofs add no figure to the sign-off command's checks.

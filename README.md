@@ -213,7 +213,11 @@ signoff/eepp.toml --record` with every check in both modes and at every
 corner, and then the project's own checks, which `signoff` does not make,
 among them the proofs of `make prove` on both designs and their faults.
 It fails when any step fails. From a clean clone, with the ECO below,
-it took 3 h 3 min at `THREADS=8` and `SIGNOFF_JOBS=8` (run r18). The
+it took 3 h 3 min at `THREADS=8` and `SIGNOFF_JOBS=8` (run r18). With
+the proofs added, run r20 passed its 21 steps in 74 min on a copy of run
+r18's build folder, reusing every stage but the routed extraction and the
+first ECO round, whose database came out equal to run r18's
+([runs/r20_signoff_proofs.rst](runs/r20_signoff_proofs.rst)). The
 release bars are then checked on the same build with
 
     signoff run signoff/eepp.toml --release --out build/signoff-release/eepp
