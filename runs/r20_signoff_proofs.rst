@@ -28,6 +28,14 @@ database are equal by SHA-256 to run r18's. Commit ``3747682`` then made
 the extraction follow the content of its inputs and the ECO round hash
 them in place of the SPEF; this run did not have that change.
 
+After the run, the same clone was moved to commit ``b59d2f8``, which has
+that change, and ``make gds THREADS=8`` ran twice on its build folder.
+The first run, which met no extraction hash yet, extracted again and
+redid the first ECO round once (17 min), again with a database equal to
+run r18's. Then every tracked file of the checkout was touched, as a
+fresh checkout would date them, and the second run started no OpenROAD
+stage and ended in 1.2 s.
+
 Steps
 =====
 

@@ -199,7 +199,9 @@ took 1,269 s (21 min; 10 passed, 0 failed; placement 1,202 s, eco-bench
 23 s). With the proofs, `.ci/run` on commit `e201484` with an empty HOME
 (run r19), beside a copy of an 18 GB build folder and two short proof
 runs, took 1,526 s (25 min; 11 passed, 0 failed; placement 1,437 s,
-prove 109 s, which ended before placement did). The record of run r16 gives the earlier CI
+prove 109 s, which ended before placement did). On commit `b59d2f8`, with an
+empty HOME and nothing beside it, it took 1,391 s (23 min; 11 passed, 0
+failed; placement 1,312 s, prove 88 s). The record of run r16 gives the earlier CI
 times ([runs/r16_release.rst](runs/r16_release.rst)).
 
 The sign-off command is
