@@ -9,7 +9,23 @@ PYTHON       ?= python3
 THREADS      ?= 8
 SIGNOFF_JOBS ?= 4
 
-out := build/eepp
+# The released macro builds in build/eepp. The compact derivative
+# (VARIANT=compact, mk/compact.mk) lays out the ECO's patched copy in
+# build/compact with its own settings.
+VARIANT     ?= eepp
+release_out := build/eepp
+
+ifeq ($(VARIANT),eepp)
+out         := $(release_out)
+work        := build/orfs
+constraints := flow/constraints
+else
+out         := build/$(VARIANT)/eepp
+work        := build/$(VARIANT)/orfs
+constraints := build/eco1/src/flow/constraints
+endif
+settings := flow/settings/$(VARIANT).tcl
+layout_env := EEPP_OUT=$(out) EEPP_CONSTRAINTS=$(constraints) EEPP_SETTINGS=$(settings)
 
 .PHONY: all synth floorplan place cells clean FORCE
 all: place
@@ -36,7 +52,7 @@ rtl := rtl/eepp_pkg.sv $(filter-out rtl/eepp_pkg.sv,$(sort $(wildcard rtl/*.sv))
 
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-         WORK_HOME=$(CURDIR)/build/orfs \
+         WORK_HOME=$(CURDIR)/$(work) \
          RESULTS_DIR=$(CURDIR)/$(out) \
          NUM_CORES=$(THREADS)
 
@@ -45,11 +61,20 @@ synth: $(out)/1_synth.v
 $(out)/synth.hash: $(rtl) flow/config.mk FORCE
 	$(hash_inputs)
 
+ifeq ($(VARIANT),eepp)
 $(out)/1_synth.v: $(out)/synth.hash
 	rm -f $(out)/1_1_yosys_canonicalize.rtlil $(out)/1_2_yosys.v
 	$(orfs) do-yosys-canonicalize do-yosys
 	cp $(out)/1_2_yosys.v $@
 	$(PYTHON) scripts/count_cells.py $@ | tee $(out)/1_synth_cells.txt
+else
+# A derivative lays out the ECO's synthesis of the patched copy, which
+# uses the release settings.
+$(out)/1_synth.v: $(eco_out)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+	$(PYTHON) scripts/count_cells.py $@ | tee $(out)/1_synth_cells.txt
+endif
 
 cells: $(out)/1_synth.v
 	$(PYTHON) scripts/count_cells.py $<
@@ -59,11 +84,11 @@ cells: $(out)/1_synth.v
 # ============================================================================
 
 # Every stage reads the database of the one before and writes its own.
-stage_common := flow/scripts/load.tcl flow/constraints/eepp_func.sdc \
-                flow/constraints/eepp_common.sdc
+stage_common := flow/scripts/load.tcl $(settings) $(constraints)/eepp_func.sdc \
+                $(constraints)/eepp_common.sdc
 
 openroad_stage = mkdir -p $(out)/logs && \
-                 FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+                 $(layout_env) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
                    -log $(out)/logs/$(basename $(notdir $@)).log $(firstword $| $<)
 
 floorplan: $(out)/3_taps.odb
@@ -113,13 +138,13 @@ $(out)/3_place.odb: $(out)/place.hash | flow/scripts/scan_stitch.tcl
 # The report's log is named apart from the stage's own.
 $(out)/3_place.rpt: flow/scripts/report.tcl $(out)/3_place.odb $(stage_common)
 	mkdir -p $(out)/logs
-	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(layout_env) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(out)/logs/3_place_report.log $<
 
 # The picture needs the GUI, which stays open if its script fails.
 $(out)/placed.png: flow/scripts/image.tcl $(out)/3_place.odb
 	mkdir -p $(out)/logs
-	QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init \
+	$(layout_env) QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init \
 	  -log $(out)/logs/placed_image.log $< < /dev/null
 
 # ============================================================================
@@ -127,7 +152,7 @@ $(out)/placed.png: flow/scripts/image.tcl $(out)/3_place.odb
 # ============================================================================
 
 clean:
-	rm -rf $(out) build/orfs
+	rm -rf $(out) $(work)
 
 # ============================================================================
 # Model, bench and checks
@@ -190,7 +215,7 @@ $(out)/4_cts.odb: $(out)/cts.hash | flow/scripts/cts.tcl
 # log is named apart from the stage's own.
 $(out)/4_cts.rpt: flow/scripts/clock_report.tcl $(out)/4_cts.odb $(stage_common)
 	mkdir -p $(out)/logs
-	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(layout_env) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(out)/logs/4_cts_report.log $<
 
 grt: $(out)/5_grt.odb
@@ -227,7 +252,7 @@ $(out)/extract.hash: $(out)/5_route.odb flow/scripts/extract.tcl FORCE
 	$(hash_inputs)
 
 $(out)/5_route.spef: $(out)/extract.hash | flow/scripts/extract.tcl
-	FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	$(layout_env) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  -log $(out)/logs/5_extract.log flow/scripts/extract.tcl
 
 # Two rounds, each repairing on the extracted wires of the one before. A
@@ -254,7 +279,7 @@ $(out)/6_final.odb: $(out)/final.hash | flow/scripts/final.tcl
 
 $(out)/routed.png: flow/scripts/image.tcl $(out)/6_final.odb
 	mkdir -p $(out)/logs
-	IMAGE_STAGE=6_final IMAGE_NAME=routed QT_QPA_PLATFORM=offscreen timeout 600 \
+	$(layout_env) IMAGE_STAGE=6_final IMAGE_NAME=routed QT_QPA_PLATFORM=offscreen timeout 600 \
 	  $(OPENROAD) -gui -no_init -log $(out)/logs/routed_image.log $< < /dev/null
 
 # The GDS is streamed by the ORFS merge step from the final DEF, with the

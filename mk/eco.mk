@@ -96,18 +96,18 @@ eco_stage = mkdir -p $(eco_out)/logs && \
 eco1: $(eco_out)/6_final.odb
 
 # Release nets on paths with little setup slack, whose wires the ECO keeps
-$(eco_out)/critical.hash: $(out)/6_final.odb flow/scripts/eco_critical.tcl $(stage_common) FORCE
+$(eco_out)/critical.hash: $(release_out)/6_final.odb flow/scripts/eco_critical.tcl $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/release_critical.txt: $(eco_out)/critical.hash | flow/scripts/eco_critical.tcl
-	export ECO_START=$(out)/6_final.odb && $(eco_stage)
+	export ECO_START=$(release_out)/6_final.odb && $(eco_stage)
 
-$(eco_out)/place.hash: $(out)/6_final.odb $(eco_dir)/cones.tcl $(eco_out)/release_critical.txt \
+$(eco_out)/place.hash: $(release_out)/6_final.odb $(eco_dir)/cones.tcl $(eco_out)/release_critical.txt \
                        flow/scripts/eco_functional.tcl $(eco_sdc) $(stage_common) FORCE
 	$(hash_inputs)
 
 $(eco_out)/5_func_place.odb: $(eco_out)/place.hash | flow/scripts/eco_functional.tcl
-	export ECO_START=$(out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_CRITICAL=$(eco_out)/release_critical.txt \
+	export ECO_START=$(release_out)/6_final.odb ECO_CONES=$(eco_dir)/cones.tcl ECO_CRITICAL=$(eco_out)/release_critical.txt \
 	  ECO_TARGET=5_func_place && $(eco_stage)
 
 $(eco_out)/func.hash: $(eco_out)/5_func_place.odb flow/scripts/eco_route.tcl flow/scripts/eco_routing.tcl flow/scripts/eco_droute.tcl \

@@ -7,7 +7,8 @@
 # the tree stage's database, or the one that CLOCK_REPORT_STAGE names
 # (4_1_tree, the tree before repair).
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out      build/eepp
+set out      [expr {[info exists ::env(EEPP_OUT)] ? $::env(EEPP_OUT) : "build/eepp"}]
+set constraints [expr {[info exists ::env(EEPP_CONSTRAINTS)] ? $::env(EEPP_CONSTRAINTS) : "flow/constraints"}]
 set stage    [expr {[info exists ::env(CLOCK_REPORT_STAGE)] ? $::env(CLOCK_REPORT_STAGE) : "4_cts"}]
 
 source $platform/liberty_suppressions.tcl
@@ -32,7 +33,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 
 set corners {ss tt ff}
 

@@ -11,7 +11,7 @@ set_dont_use $dont_use
 global_connect
 
 set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -401,7 +401,7 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 estimate_parasitics -placement
 
 # Tree before repair, for comparison in the clock report

@@ -7,7 +7,7 @@ read_db $out/5_grt.odb
 set_dont_use $dont_use
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 set_propagated_clock [all_clocks]
 
 if {![grt::have_routes]} {

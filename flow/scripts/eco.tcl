@@ -28,7 +28,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set clock_tree_built 1
 set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 set_propagated_clock [all_clocks]
 
 set setup_before [sta::worst_slack -corner ss -max]

@@ -33,7 +33,7 @@ read_spef -corner ff $out/release.spef
 
 set clock_tree_built 1
 set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 set_propagated_clock [all_clocks]
 puts [format "release: setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
   [sta::worst_slack -corner ss -max] [sta::worst_slack -corner ff -min]]

@@ -42,16 +42,26 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The outline is fixed at the figures that 54% utilization gave for the
-# netlist of run r13, so that a later netlist change cannot move the pins of
-# abutted copies. The core held 11,799.2 um2 of synthesized cells and
-# 642.7 um2 of macros. The die is 1.5 times as wide as it is tall with a margin
-# of four rows, its height a whole number of rows plus the margins and its
-# width a multiple of 1.728 um (specification, section 13.1).
-set site_width  0.054
-set margin      1.080
-set die_width   188.352
-set die_height  125.820
+# The die is 1.5 times as wide as it is tall with a margin of four rows,
+# its height a whole number of rows plus the margins and its width a
+# multiple of 1.728 um, which holds whole sites and M1, M3, M5 and M7
+# tracks. The released macro holds its outline at fixed figures. A
+# derivative with an area goal takes the most rows whose outline meets it.
+set site_width 0.054
+set row_height 0.270
+set width_grid 1.728
+set margin     1.080
+
+if {[info exists die_area_goal]} {
+  set rows [expr {int((sqrt($die_area_goal / 1.5) - 2 * $margin) / $row_height) + 2}]
+  while {$rows > 0} {
+    set die_height [format %.3f [expr {$rows * $row_height + 2 * $margin}]]
+    set die_width  [format %.3f [expr {$width_grid * round(1.5 * $die_height / $width_grid)}]]
+    if {$die_width * $die_height <= $die_area_goal} break
+    incr rows -1
+  }
+}
+
 set core_width  [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 

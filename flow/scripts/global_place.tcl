@@ -9,7 +9,7 @@ set_dont_use $dont_use
 # Shift paths are timed beside the functional ones here, so that later
 # hold repair covers the chains too.
 set scan_free 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -36,9 +36,7 @@ repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 
 buffer_ports
 
-# The target density sits a few points above the utilization of the free
-# rows once the scan flops have replaced the plain ones.
-global_placement -timing_driven -routability_driven -density 0.65
+global_placement -timing_driven -routability_driven -density $place_density
 
 # ----------------------------------------------------------------------------
 # Electrical repair

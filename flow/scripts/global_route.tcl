@@ -13,7 +13,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 
 # ----------------------------------------------------------------------------
 # Layers

@@ -2,7 +2,7 @@
 # image.tcl : picture of a layout stage, coloured by unit
 # ============================================================================
 
-set out   build/eepp
+set out   [expr {[info exists ::env(EEPP_OUT)] ? $::env(EEPP_OUT) : "build/eepp"}]
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_place"}]
 set name  [expr {[info exists ::env(IMAGE_NAME)] ? $::env(IMAGE_NAME) : "placed"}]
 read_db $out/$stage.odb

@@ -3,7 +3,17 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out      build/eepp
+
+# ----------------------------------------------------------------------------
+# Layout and its settings
+# ----------------------------------------------------------------------------
+
+# The released macro builds in build/eepp from its own constraints. A
+# derivative names its build folder, constraints and settings file.
+set out         [expr {[info exists ::env(EEPP_OUT)] ? $::env(EEPP_OUT) : "build/eepp"}]
+set constraints [expr {[info exists ::env(EEPP_CONSTRAINTS)] ? $::env(EEPP_CONSTRAINTS) : "flow/constraints"}]
+set settings    [expr {[info exists ::env(EEPP_SETTINGS)] ? $::env(EEPP_SETTINGS) : "flow/settings/eepp.tcl"}]
+source $settings
 
 source $platform/liberty_suppressions.tcl
 

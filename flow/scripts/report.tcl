@@ -4,7 +4,7 @@
 
 source flow/scripts/load.tcl
 read_db $out/3_place.odb
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

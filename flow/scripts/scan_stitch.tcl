@@ -5,7 +5,7 @@
 source flow/scripts/load.tcl
 read_db $out/3_global.odb
 set_dont_use $dont_use
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 source $platform/setRC.tcl
 
 set db    [ord::get_db]

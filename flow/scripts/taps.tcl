@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Nothing here is timed, so the timing libraries are not read.
-set out build/eepp
+set out [expr {[info exists ::env(EEPP_OUT)] ? $::env(EEPP_OUT) : "build/eepp"}]
 read_db $out/3_pdn.odb
 
 # Every cell must lie within 30 um of a tap along both of its wells. The
