@@ -8,18 +8,19 @@
 # rebuilds the layout for this check.
 SCAN_ODB  ?= $(out)/6_final.odb
 SCAN_JOBS ?= 4
+SCAN_DIR  ?= build/scan
 
 scan_env := FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD)
 
 scan-sim:
-	$(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --build build/scan/shift --jobs $(SCAN_JOBS)
+	$(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --build $(SCAN_DIR)/shift --jobs $(SCAN_JOBS)
 
 # The simulation must fail on a copy with one scan input reconnected.
 scan-sim-fault:
-	mkdir -p build/scan/fault
-	SOURCE_ODB=$(SCAN_ODB) DAMAGED_ODB=build/scan/fault/broken_chain.odb \
-	  $(OPENROAD) -exit -no_init -no_splash tests/faults/break_scan_chain.tcl > build/scan/fault/break.log 2>&1
-	! $(scan_env) $(PYTHON) scripts/scan_shift.py --odb build/scan/fault/broken_chain.odb --build build/scan/fault \
-	  > build/scan/fault/scan_sim.log 2>&1
-	grep "FAIL" build/scan/fault/scan_sim.log
-	grep -q "scan_out\[3\] follows scan_in\[5\]" build/scan/fault/scan_sim.log
+	mkdir -p $(SCAN_DIR)/fault
+	SOURCE_ODB=$(SCAN_ODB) DAMAGED_ODB=$(SCAN_DIR)/fault/broken_chain.odb \
+	  $(OPENROAD) -exit -no_init -no_splash tests/faults/break_scan_chain.tcl > $(SCAN_DIR)/fault/break.log 2>&1
+	! $(scan_env) $(PYTHON) scripts/scan_shift.py --odb $(SCAN_DIR)/fault/broken_chain.odb --build $(SCAN_DIR)/fault \
+	  > $(SCAN_DIR)/fault/scan_sim.log 2>&1
+	grep "FAIL" $(SCAN_DIR)/fault/scan_sim.log
+	grep -q "scan_out\[3\] follows scan_in\[5\]" $(SCAN_DIR)/fault/scan_sim.log

@@ -3,11 +3,13 @@
 # ============================================================================
 
 # Usage: openroad -exit -no_init scripts/check_final.tcl
-# with FINAL_ODB (default build/eepp/6_final.odb) and FLOW_HOME.
+# with FINAL_ODB (default build/eepp/6_final.odb) and FLOW_HOME, and
+# EEPP_CONSTRAINTS for a derivative's constraints folder.
 
 set final_odb [expr {[info exists ::env(FINAL_ODB)] ? $::env(FINAL_ODB) : "build/eepp/6_final.odb"}]
 set spef      [file rootname $final_odb].spef
 set platform  $::env(FLOW_HOME)/platforms/asap7
+set constraints [expr {[info exists ::env(EEPP_CONSTRAINTS)] ? $::env(EEPP_CONSTRAINTS) : "flow/constraints"}]
 
 set failures 0
 set checks   0
@@ -57,7 +59,7 @@ foreach corner $corners {
 }
 
 set clock_tree_built 1
-read_sdc flow/constraints/eepp_func.sdc
+read_sdc $constraints/eepp_func.sdc
 
 # ============================================================================
 # Clock arrival at the registers

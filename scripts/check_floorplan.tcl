@@ -3,10 +3,13 @@
 # ============================================================================
 
 # Usage: openroad -exit -no_init scripts/check_floorplan.tcl
-# with FLOORPLAN_ODB (the floorplan stage) and PLACED_ODB (a later stage).
+# with FLOORPLAN_ODB (the floorplan stage) and PLACED_ODB (a later stage),
+# and EEPP_SETTINGS for a derivative's layout settings.
 
 set floorplan_odb $::env(FLOORPLAN_ODB)
 set placed_odb    $::env(PLACED_ODB)
+set settings      [expr {[info exists ::env(EEPP_SETTINGS)] ? $::env(EEPP_SETTINGS) : "flow/settings/eepp.tcl"}]
+source $settings
 
 set failures 0
 set checks   0
@@ -61,7 +64,8 @@ foreach inst [$start_block getInsts] {
   set used [expr {$used + [$master getWidth] / $start_unit * [$master getHeight] / $start_unit}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-result start_utilization [within $utilization 54.0 1.0] [format "%.1f%% of the core at the floorplan (target 54%%)" $utilization]
+result start_utilization [within $utilization $start_utilization 1.0] \
+  [format "%.1f%% of the core at the floorplan (target %.1f%%)" $utilization $start_utilization]
 
 # ============================================================================
 # Placed stage

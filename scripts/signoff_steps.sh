@@ -3,11 +3,13 @@
 # signoff_steps.sh : full sign-off run and the project's own checks
 # ============================================================================
 #
-# Release 1.0 is built first. Its sign-off and own checks then run beside
-# the counter ECO's layout stages, which start from its final database,
-# and the ECO's sign-off runs beside the ECO's own checks. Each step's
-# verdict goes to build/signoff-steps.txt, and the lines of the steps that
-# run side by side carry the name of their branch.
+# Release 1.0 and the compact derivative are built side by side. The
+# release's sign-off and own checks then run beside the counter ECO's
+# layout stages, which start from its final database, and the ECO's
+# sign-off runs beside the ECO's own checks. The derivative's sign-off runs
+# beside its own checks. Each step's verdict goes to
+# build/signoff-steps.txt, and the lines of the steps that run side by side
+# carry the name of their branch.
 set -uo pipefail
 
 mkdir -p build
@@ -79,27 +81,53 @@ eco_checks() {
   step prove-fault            make --no-print-directory prove-fault
 }
 
-# ----------------------------------------------------------------------------
-# Release 1.0
-# ----------------------------------------------------------------------------
-
-step gds   make --no-print-directory gds
-step views make --no-print-directory views
-
-# ----------------------------------------------------------------------------
-# Release 1.0 checks beside the ECO's layout (release 1.1)
-# ----------------------------------------------------------------------------
-
-branch release release_checks &
-branch eco1 eco_layout &
-wait
+compact_checks() {
+  step compact-check-floorplan       make --no-print-directory compact-check-floorplan
+  step compact-check-floorplan-fault make --no-print-directory compact-check-floorplan-fault
+  step compact-check-final           make --no-print-directory compact-check-final
+  step compact-check-final-fault     make --no-print-directory compact-check-final-fault
+  step compact-scan-sim              make --no-print-directory compact-scan-sim
+  step compact-scan-sim-fault        make --no-print-directory compact-scan-sim-fault
+  step compact-reset-xcheck          make --no-print-directory compact-reset-xcheck
+  step compact-pair-timing           make --no-print-directory compact-pair-timing
+  step compact-pair-timing-fault     make --no-print-directory compact-pair-timing-fault
+  step compact-prove                 make --no-print-directory compact-prove
+}
 
 # ----------------------------------------------------------------------------
-# Release 1.1: the ECO's sign-off beside its own checks
+# Release 1.0, then release 1.1 from its final database
 # ----------------------------------------------------------------------------
 
-branch eco1-signoff step eco1-signoff signoff_run eepp_eco1 &
-branch eco1-checks eco_checks &
+releases() {
+  step gds   make --no-print-directory gds
+  step views make --no-print-directory views
+
+  branch release release_checks &
+  branch eco1 eco_layout &
+  wait
+
+  branch eco1-signoff step eco1-signoff signoff_run eepp_eco1 &
+  branch eco1-checks eco_checks &
+  wait
+}
+
+# ----------------------------------------------------------------------------
+# Compact derivative
+# ----------------------------------------------------------------------------
+
+# Its make synthesizes the ECO's patched copy first, at the release thread
+# count, long before the ECO branch reads that netlist.
+compact() {
+  step compact-gds   make --no-print-directory compact-gds
+  step compact-views make --no-print-directory compact-views
+
+  branch compact-signoff step compact-signoff signoff_run eepp_compact &
+  branch compact-checks compact_checks &
+  wait
+}
+
+branch releases releases &
+branch compact compact &
 wait
 
 passed=$(grep -c '^passed ' "$results")
