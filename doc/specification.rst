@@ -1249,3 +1249,148 @@ pins, pin order, outline, clock tree and placement from the release
 database, with the 236 removed cells listed as its exceptions
 (``scripts/eco_except.py`` writes the list from the ECO stage's
 ``5_func_place_removed.txt``).
+
+15. Release 1.2: compact derivative
+===================================
+
+Release 1.2 adds ``eepp_compact``, a copy of the macro on a die at least
+10% smaller, for an SoC that has less room. It has the function of
+release 1.1 (the patched copy of section 14.1), the same clock of 889 ps
+at SS, the same ports, port budgets, pin rules and limits, and the cell
+name ``eepp``, so it replaces the macro in an SoC and is not used beside
+it. It is laid out from the ECO's synthesis of the patched copy, which
+uses the release settings, on an outline of its own, and has its own
+sign-off configuration (``signoff/eepp_compact.toml``) and hand-off views
+(``views/compact``). Releases 1.0 and 1.1 are not changed.
+
+The derivative reuses the stage scripts of the released macro. ``make``
+runs them with ``VARIANT=compact`` into ``build/compact`` at a thread
+count of its own (``COMPACT_THREADS``, 7), with the patched copy's
+constraints and the settings file ``flow/settings/compact.tcl``. The
+settings of the released macro are in ``flow/settings/eepp.tcl``.
+
+15.1 Outline
+------------
+
+The outline follows the rules of section 13.1 (a 1.5:1 rectangle, a
+margin of four rows, whole rows of 0.270 um, a width on the 1.728 um grid)
+and is solved for the die-area goal of at most 21,300 um2, 10% below the
+released 23,698.4 um2. The floorplan stage takes the most rows whose
+outline meets the goal: 433 rows give a die of 177.984 x 119.070 um
+(21,192.6 um2), and 434 rows would give 179.712 x 119.340 um
+(21,446.8 um2). The synthesized netlist of the patched copy then starts
+at 61.1%.
+
+The released macro's area grew from 12,472.2 um2 of synthesized cells and
+register files (54.2%) to 13,744 um2 at placement and 13,886 um2 in the
+final database (60.3%), by 10.2% and then 1.0%. The same growth takes the
+derivative from 12,568.8 um2 to about 13,994 um2, which predicts a final
+utilization of 68.1%. The table gives the figures.
+
+======================  ==========================================  =============  ============
+Quantity                Rule                                        Release 1.0    Derivative
+======================  ==========================================  =============  ============
+cell area               synthesized standard cells                  11,829.5 um2   11,926.1 um2
+macro area              four 32x46 and one 64x64 register file      642.7 um2      642.7 um2
+rows                    fixed at run r13 / most within the goal     458            433
+die height              rows x 0.270 um + 2 *m*                     125.820 um     119.070 um
+die width               1.5 x die height, on the 1.728 um grid      188.352 um     177.984 um
+core area               (die width − 2 *m*) (die height − 2 *m*)    23,024.5 um2   20,555.6 um2
+die area                                                            23,698.4 um2   21,192.6 um2
+starting utilization    (cells + macros) / core area                54.2%          61.1%
+final utilization       release: run r18; derivative: predicted     60.3%          68.1%
+======================  ==========================================  =============  ============
+
+The released figures are those of the netlist of the frozen RTL (run r15),
+and the derivative's those of the patched copy's synthesis (run r18).
+
+15.2 Macros and pins
+--------------------
+
+The register files are placed by the rules of section 13.2 and the pins by
+those of section 13.3, from the new outline. The x positions of the
+register files depend only on the channel width and the site grid, so
+they equal the released ones, and the y positions follow the core top,
+6.720 um lower. The table gives the places read from the derivative's
+floorplan database.
+
+============  =================  ======  ===================  ===================
+Instance      Macro              Orient  x (um)               y (um)
+============  =================  ======  ===================  ===================
+lane 0        fakeregfile_32x46  MY      1.080 to 7.160       101.184 to 117.984
+lane 1        fakeregfile_32x46  MY      12.582 to 18.662     101.184 to 117.984
+lane 2        fakeregfile_32x46  MY      24.084 to 30.164     101.184 to 117.984
+lane 3        fakeregfile_32x46  MY      35.586 to 41.666     101.184 to 117.984
+delay buffer  fakeregfile_64x64  MY      47.088 to 55.448     89.952 to 117.952
+============  =================  ======  ===================  ===================
+
+The table gives the pin offsets read from the same database, as pin
+centres from the south-west corner of the die. The corrected outputs keep
+their offsets, because they follow the delay buffer. No core chain pair
+falls within 2 um of the central group.
+
+=====  ==============================================  =====  =================
+Edge   Pins, in order of rising offset                 Layer  Offset (um)
+=====  ==============================================  =====  =================
+west   ``feed_in[0]`` to ``feed_in[40]``               M4     49.932 to 69.132
+east   ``feed_out[0]`` to ``feed_out[40]``             M4     49.932 to 69.132
+north  ``corr_valid``, ``corr_bits[0]`` to             M5     61.884 to 63.036
+       ``corr_bits[3]``, ``corr_sos``, ``corr_eos``
+south  ``scan_in[0]``, ``scan_out[0]``                 M5     11.148, 11.340
+south  ``scan_in[1]``, ``scan_out[1]``                 M5     33.372, 33.564
+south  ``scan_in[2]``, ``scan_out[2]``                 M5     55.644, 55.836
+south  ``scan_in[3]``, ``scan_out[3]``                 M5     77.868, 78.060
+south  ``scan_en`` to ``apb_pslverr``, in the order    M5     80.748 to 97.068
+       of section 13.3
+south  ``scan_in[8]``, ``scan_out[8]``                 M5     97.452, 97.644
+south  ``scan_in[4]``, ``scan_out[4]``                 M5     100.140, 100.332
+south  ``scan_in[5]``, ``scan_out[5]``                 M5     122.364, 122.556
+south  ``scan_in[6]``, ``scan_out[6]``                 M5     144.636, 144.828
+south  ``scan_in[7]``, ``scan_out[7]``                 M5     166.860, 167.052
+=====  ==============================================  =====  =================
+
+15.3 Power grid and IR drop
+---------------------------
+
+The grid is that of section 13.4, with the same layers, widths, pitches
+and offsets, over the smaller core, and the M9 straps are again the
+supply pins. The derivative has 32 VDD and 33 VSS straps on M9, against
+34 and 35 on the released macro.
+
+In run r18 the worst drop on each rail lay at a lane table, 0.81% on VDD
+at lane 3 and 0.89% on VSS at lane 1, where the register files' own
+grids carry their fixed 2.0 mW each. Those grids and the register files
+are unchanged. The standard cells draw about the same current from 10.6%
+less core, so the drop in the cell area rises by about 12%. If every part
+of the drop rose by that much, the derivative would read 0.90% on VDD and
+1.00% on VSS, so the estimate lies between the released figures and
+those, within the macro's 1.0% share on each rail but with no margin on
+VSS. The sign-off run measures it. A miss would be closed by a denser M5
+and M6 grid over the lane tables' south edge, where the core grid joins
+theirs, and not by a change to the register file grid.
+
+15.4 Expected difficulties
+--------------------------
+
+The same logic in less area is harder to place, route and time in four
+places, and each is judged at placement or global routing before detailed
+routing starts:
+
+- Routing demand. The wire length falls roughly with the square root of
+  the area, by about 5%, while the routing tracks fall by 10.6%, so the
+  demand for each track rises by about 6%. Global routing must end with
+  no overflow, and the congestion map must show no hot spot over the
+  correlator bank or the lane tables' pin channels.
+- Correlator and whitening paths. These held the worst setup paths of
+  the released macro at placement (section 13.2). With the free rows
+  about 69% full, repair has less room for buffers and sizing. The placed
+  setup slack at SS is compared with the released macro's placement, and
+  detailed routing starts only when it is near that figure.
+- Hold on the feed hop. The feed registers of abutted copies meet across
+  0.042 um of wire, so the port-register window of section 13.5 sets
+  their hold margin. The window is read after the clock tree stage and
+  the pair of abutted copies is timed on the routed views.
+- Clock balance. The same registers in less area give a shorter tree, but
+  more sinks for each cluster. The balance pass of section 13.5 may not
+  converge. Insertion delay, skew and the port-register window are read
+  from the clock tree stage's report against the limits of section 13.5.
