@@ -212,8 +212,10 @@ new build into ``views/``.
 The views now in ``views/`` are those of release 1.0, commit ``b3730ab``,
 on the fixed outline of section 1. They were written from the final
 database of run r15, and runs r16 and r18, the release runs of releases
-1.0 and 1.1, built them again equal from a clean clone. The table below
-lists the views.
+1.0 and 1.1, built them again equal from a clean clone. The views of
+release 1.1 are built by ``make signoff`` into ``build/eco1/views`` from the
+patched copy's constraints, which add the two-cycle paths of the counter
+writes, and are kept in ``views/eco1/``. The table below lists the views.
 
 =========================  ========  ==================================================
 View                       In views  Content

@@ -81,3 +81,6 @@ Records:
 - ``r18_release11.rst``
 - ``r19_proofs.rst``
 - ``r20_signoff_proofs.rst``
+
+The wall time of ``.ci/run`` by commit is kept apart from the runs above,
+in ``ci_times.rst``.

@@ -373,23 +373,25 @@ figures above are those of that second run.
 Picture
 =======
 
-``doc/images/eco1_attempt10.png`` shows the area of the ECO on the final
-database of attempt 10 after round 1, as ``flow/scripts/eco_image.tcl``
-draws it (``make eco1-image`` on that database): the 1,163 new cells in
-red, the 80 counter registers in yellow and the other cells of
-``core_regs`` in cyan, without wires. The counters lie in a band at the
-top, the access registers along the bottom edge, and the new cones
-spread over the area between them, since their inputs come from both.
+``doc/images/eco1_new_cells_spread.png`` shows the area of the ECO on the
+final database of attempt 10 after round 1, as
+``flow/scripts/eco_image.tcl`` draws it (``make eco1-image`` on that
+database): the 1,163 new cells in red, the 80 counter registers in yellow
+and the other cells of ``core_regs`` in cyan, without wires. The counters
+lie in a band at the top, the access registers along the bottom edge, and
+the new cones spread over the area between them, since their inputs come
+from both.
 
-.. image:: ../doc/images/eco1_attempt10.png
+.. image:: ../doc/images/eco1_new_cells_spread.png
 
-``doc/images/eco1_attempt14.png`` shows the final database of attempt 14
-in the same way: 1,364 new cells in red (cones, edge buffers, repair,
-split and slew buffers), the 80 counter registers in yellow and the other
-596 cells of ``core_regs`` in cyan. The new cells lie around the counters,
-between them and the access registers along the bottom edge.
+``doc/images/eco1_new_cells_release11.png`` shows the final database of
+attempt 14, which release 1.1 keeps, in the same way: 1,364 new cells in
+red (cones, edge buffers, repair, split and slew buffers), the 80 counter
+registers in yellow and the other 596 cells of ``core_regs`` in cyan. The
+new cells lie around the counters, between them and the access registers
+along the bottom edge.
 
-.. image:: ../doc/images/eco1_attempt14.png
+.. image:: ../doc/images/eco1_new_cells_release11.png
 
 Release 1.0 from a clean clone
 ==============================

@@ -198,7 +198,7 @@ figures, the own checks' lines and the pair comparison are equal, and the
 routed picture that ``flow/scripts/image.tcl`` wrote from this run's
 database equals ``doc/images/routed.png`` byte for byte. The picture that
 ``make eco1-image`` wrote from the ECO's final database equals
-``doc/images/eco1_attempt14.png`` byte for byte.
+``doc/images/eco1_new_cells_release11.png`` byte for byte.
 
 The figures of release 1.1 that differ from those of run r16:
 
