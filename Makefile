@@ -201,7 +201,7 @@ ci:
 # Clock tree and global routing
 # ============================================================================
 
-.PHONY: cts grt
+.PHONY: cts grt congestion
 
 cts: $(out)/4_cts.odb $(out)/4_cts.rpt
 
@@ -225,6 +225,15 @@ $(out)/grt.hash: $(out)/4_cts.odb flow/scripts/global_route.tcl $(stage_common) 
 
 $(out)/5_grt.odb: $(out)/grt.hash | flow/scripts/global_route.tcl
 	$(openroad_stage)
+
+# The congestion map routes the stage's database again in the GUI, whose
+# heat map needs the router's grid.
+congestion: $(out)/congestion.png
+
+$(out)/congestion.png: flow/scripts/congestion_image.tcl $(out)/5_grt.odb
+	mkdir -p $(out)/logs
+	$(layout_env) QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init \
+	  -log $(out)/logs/congestion_image.log $< < /dev/null
 
 # ============================================================================
 # Detailed routing, final views and GDS

@@ -2,7 +2,7 @@
 # compact.mk : compact derivative on a smaller outline
 # ============================================================================
 
-.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-route compact-gds
+.PHONY: compact-floorplan compact-place compact-cts compact-grt compact-congestion compact-route compact-gds
 
 # The derivative's stages run in a make of their own (VARIANT=compact), at
 # a thread count of their own, so that their results repeat exactly. The
@@ -24,6 +24,9 @@ compact-cts: eco-synth
 
 compact-grt: eco-synth
 	$(compact_make) grt
+
+compact-congestion: eco-synth
+	$(compact_make) congestion
 
 compact-route: eco-synth
 	$(compact_make) route
