@@ -35,6 +35,7 @@ r17    6           ECO         7.4       0.0         3.1       0         0      
 r18    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    release 1.1, SIGNOFF PASS with --release
 r19    6           proofs      --        --          --        --        --     --          two-cycle path assertions proved in CI
 r20    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    make signoff with proofs: 21 of 21 pass
+r21    6           global rt.  −10.4     −65.8       7.8       0         --     --          compact derivative: on to routing
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -58,7 +59,9 @@ command's cell area, as in rows r15 and r16. Row r19 is the CI run that
 first ran the proofs of the two-cycle paths (``make prove``); it builds
 no layout beyond placement, and its layout columns stay empty. Row r20
 ran ``make signoff`` with the proofs on a copy of run r18's build folder;
-its databases are equal to run r18's.
+its databases are equal to run r18's. Row r21 is the compact derivative
+(specification, section 15) at global routing, with the patched copy's
+constraints.
 
 Records:
 
@@ -81,6 +84,7 @@ Records:
 - ``r18_release11.rst``
 - ``r19_proofs.rst``
 - ``r20_signoff_proofs.rst``
+- ``r21_compact_placement.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.
