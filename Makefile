@@ -295,8 +295,11 @@ $(out)/routed.png: flow/scripts/image.tcl $(out)/6_final.odb
 # cells' layouts merged in. The register files have no layout.
 gds: $(out)/6_final.gds
 
+# A derivative runs no synthesis of its own under ORFS, which would have
+# made the log folder that the merge step writes to.
 $(out)/6_final.gds: $(out)/6_final.odb
 	rm -f $@
+	mkdir -p $(work)/logs/asap7/eepp/base
 	$(orfs) do-gds
 
 # ============================================================================
