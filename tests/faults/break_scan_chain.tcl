@@ -12,27 +12,32 @@ set damaged_odb [expr {[info exists ::env(DAMAGED_ODB)] ? $::env(DAMAGED_ODB) : 
 read_db $source_odb
 set block [ord::get_db_block]
 
-# The scan flop whose SI a net reaches, through buffers
+# The scan flop whose SI a net reaches, through buffers. A flop's output
+# can drive a functional buffer tree beside the buffers of its chain, so
+# every buffer branch is followed, one level at a time.
 proc next_flop {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set follow NULL
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} { set follow [$output getNet] }
+  set start [$net getName]
+  set nets  [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+    set following {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|HB)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend following [$output getNet] }
+          }
         }
       }
     }
-    if {$follow eq "NULL"} break
-    set net $follow
+    set nets $following
   }
-  error "no scan flop after net [$net getName]"
+  error "no scan flop after net $start"
 }
 
 proc flop_at {block chain position} {
