@@ -36,6 +36,7 @@ r18    6           GDS, ECO    7.4       0.0         3.1       0         0      
 r19    6           proofs      --        --          --        --        --     --          two-cycle path assertions proved in CI
 r20    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    make signoff with proofs: 21 of 21 pass
 r21    6           global rt.  −10.4     −65.8       7.8       0         --     --          compact derivative: on to routing
+r22    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact derivative: SIGNOFF PASS
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -61,7 +62,8 @@ no layout beyond placement, and its layout columns stay empty. Row r20
 ran ``make signoff`` with the proofs on a copy of run r18's build folder;
 its databases are equal to run r18's. Row r21 is the compact derivative
 (specification, section 15) at global routing, with the patched copy's
-constraints.
+constraints, and row r22 the same layout's sign-off run on its final
+database.
 
 Records:
 
@@ -85,6 +87,7 @@ Records:
 - ``r19_proofs.rst``
 - ``r20_signoff_proofs.rst``
 - ``r21_compact_placement.rst``
+- ``r22_compact_signoff.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.

@@ -15,6 +15,22 @@ eepp,setup_slack_ns,0.009978
 eepp,synth_cells,90316
 eepp,timed_endpoints,55520
 eepp,wire_length_um,501869
+eepp_compact,bench_block_latency_cycles,23
+eepp_compact,bench_positions_per_cycle,4
+eepp_compact,cell_area_um2,13126.7
+eepp_compact,core_area_um2,20555.6
+eepp_compact,die_area_um2,21192.6
+eepp_compact,excepted_endpoints,34756
+eepp_compact,exceptions,12
+eepp_compact,hold_slack_ns,0.002656
+eepp_compact,max_delays_ns,10.889
+eepp_compact,multicycles,3
+eepp_compact,period_ns,0.889
+eepp_compact,power_mw,57.8044
+eepp_compact,setup_slack_ns,0.011434
+eepp_compact,synth_cells,91378
+eepp_compact,timed_endpoints,55520
+eepp_compact,wire_length_um,487489
 eepp_eco1,bench_block_latency_cycles,23
 eepp_eco1,bench_positions_per_cycle,4
 eepp_eco1,cell_area_um2,13170.1
