@@ -8,7 +8,7 @@ EEPP post-processor: integration notes
 =======================================
 
 These notes describe release 1.0 of the macro, commit ``b3730ab``, which
-run r16 signed off. Every figure of run r15 given here was measured again
+run r16 signed off, and section 7 the compact derivative of release 1.2. Every figure of run r15 given here was measured again
 in run r16 and is unchanged. Section 3.1 describes the counter change of
 release 1.1, which is made as an ECO of release 1.0. Release 1.1 is
 commit ``f41b0f0``: run r18, its release run, built release 1.0 and the
@@ -288,3 +288,59 @@ difference and +39.1 ps of hold difference at ``feed[0]``.
 The SDC views are the block's own constraints, read on the final database
 with its parasitics and written by ``write_sdc``. Their port budgets follow
 the built tree of this database and are not the SoC's budgets.
+
+7. Compact derivative
+=====================
+
+Release 1.2 adds ``eepp_compact``, a copy of the macro on a smaller die
+with the function of release 1.1 (specification, section 15). It has the
+same ports, clocks, port budgets, resets, scan chains, software sequence
+and cell name ``eepp`` as the macro, so an SoC uses one or the other and
+never both: two different layouts under one cell name cannot be merged
+into one GDS. This section gives what differs, from run r22, which signed
+off a development build. Its views are in ``views/compact/``.
+
+The outline is 177.984 by 119.070 um (21,192.6 um2, 10.6% less than the
+macro's 23,698.4 um2), again 1.5 times as wide as it is tall and on the
+1.728 um grid, so abutted copies share one placement and routing grid.
+The pins follow the same rules from the new outline, so most offsets
+move. The table gives them as pin centres from the south-west corner.
+
+==========================================  =====  ==================  ==================
+Pins                                        Layer  Macro (um)          Derivative (um)
+==========================================  =====  ==================  ==================
+``feed_in[0]`` to ``feed_in[40]``, west     M4     53.292 to 72.492    49.932 to 69.132
+``feed_out[0]`` to ``feed_out[40]``, east   M4     53.292 to 72.492    49.932 to 69.132
+``corr_*``, north                           M5     61.884 to 63.036    61.884 to 63.036
+clocks, resets and APB group, south         M5     85.932 to 102.252   80.748 to 97.068
+==========================================  =====  ==================  ==================
+
+``feed_in`` and ``feed_out`` keep identical offsets and bit order, so two
+derivative copies abut as two macro copies do. A derivative does not
+abut a macro, because their feed pins lie 3.360 um apart. The scan pins
+of the core chains again lie below the eighths of the width, and
+``views/compact/eepp_pins.csv`` and section 15.2 of the specification
+give every offset.
+
+The supply pins are again the M9 straps, 32 of VDD and 33 of VSS. The
+table gives the power figures of run r22 beside the macro's (release 1.1,
+run r18).
+
+==============================  =============================  ==============================
+Figure                          Macro (r18)                    Derivative (r22)
+==============================  =============================  ==============================
+static IR drop, VDD             0.81%                          0.77%
+static IR drop, VSS             0.89%                          0.86%
+power, workload                 57.8 mW                        57.8 mW
+==============================  =============================  ==============================
+
+The timing models, early views and SDC views in ``views/compact/`` are
+written in the same way as the macro's (section 6), from the patched
+copy's constraints. Their arcs differ from the macro's because the tree
+and the wires differ. At SS the derivative's clock reaches its registers
+from 225.5 to 280.9 ps midway between early and late, with an insertion
+delay of 303.3 ps and a skew of 55.4 ps against the macro's 316.7 and
+57.0 ps (release 1.1, run r18), and its feed registers lie within a
+window of 18.9 ps against 15.5 ps. In run r22 the pair of abutted derivative copies met
+setup and hold at every corner, with the models within 2.3 ps of flat
+timing.

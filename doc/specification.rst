@@ -1302,7 +1302,9 @@ final utilization       release: run r18; derivative: predicted     60.3%       
 ======================  ==========================================  =============  ============
 
 The released figures are those of the netlist of the frozen RTL (run r15),
-and the derivative's those of the patched copy's synthesis (run r18).
+and the derivative's those of the patched copy's synthesis (run r18). The
+final database of run r22 ended at 67.3%, 0.8 points below the
+prediction.
 
 15.2 Macros and pins
 --------------------

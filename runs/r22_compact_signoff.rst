@@ -63,28 +63,28 @@ the two bench faults of the patched copy, the moved feed pin, the late
 port clock and the broken scan chain on the derivative's own databases.
 The table gives its figures against those of release 1.1 (run r18).
 
-=====================================  ===================  ===================
-Figure                                 Release 1.1 (r18)    Derivative (r22)
-=====================================  ===================  ===================
-die                                    188.352 x 125.820    177.984 x 119.070
-die area                               23,698.4 um2         21,192.6 um2
-utilization, sign-off                  60.3%                67.3%
-setup, func, SS / TT / FF              7.4 / 82.9 / 120.5  11.4 / 91.5 / 130.7
-hold, func, SS / TT / FF               23.4 / 13.4 / 3.1    24.5 / 13.6 / 2.7
-setup, shift, SS / TT / FF             611.6 / 690.6 /      617.8 / 694.5 /
-                                       734.0                736.9
-IR drop, VDD / VSS                     0.81% / 0.89%        0.77% / 0.86%
-power, workload                        57.8 mW              57.8 mW
-cells, synthesized / final             91,378 / 92,238      91,378 / 91,988
-cell area                              13,170.1 um2         13,126.7 um2
-wire length                            520,622 um           487,489 um
-vias                                   996,559              987,314
-wire capacitance                       92.2 pF              86.6 pF
-exceptions (endpoints)                 12 (34,756)          12 (34,756)
-coverage, lines / branches             99.47% / 98.65%      99.47% / 98.65%
-mutants, all / control                 100% / 95%           100% / 95%
-router violations, DRC                 0, pass              0, pass
-=====================================  ===================  ===================
+=====================================  ====================  ====================
+Figure                                 Release 1.1 (r18)     Derivative (r22)
+=====================================  ====================  ====================
+die                                    188.352 x 125.820     177.984 x 119.070
+die area                               23,698.4 um2          21,192.6 um2
+utilization, sign-off                  60.3%                 67.3%
+setup, func, SS / TT / FF              7.4 / 82.9 / 120.5    11.4 / 91.5 / 130.7
+hold, func, SS / TT / FF               23.4 / 13.4 / 3.1     24.5 / 13.6 / 2.7
+setup, shift, SS / TT / FF             611.6 / 690.6 /       617.8 / 694.5 /
+                                       734.0                 736.9
+IR drop, VDD / VSS                     0.81% / 0.89%         0.77% / 0.86%
+power, workload                        57.8 mW               57.8 mW
+cells, synthesized / final             91,378 / 92,238       91,378 / 91,988
+cell area                              13,170.1 um2          13,126.7 um2
+wire length                            520,622 um            487,489 um
+vias                                   996,559               987,314
+wire capacitance                       92.2 pF               86.6 pF
+exceptions (endpoints)                 12 (34,756)           12 (34,756)
+coverage, lines / branches             99.47% / 98.65%       99.47% / 98.65%
+mutants, all / control                 100% / 95%            100% / 95%
+router violations, DRC                 0, pass               0, pass
+=====================================  ====================  ====================
 
 Slacks are in ps. Release 1.1 is an ECO of release 1.0 and carries its
 new cones on top of release 1.0's wires, so its wire length is not the
