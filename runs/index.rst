@@ -37,6 +37,7 @@ r19    6           proofs      --        --          --        --        --     
 r20    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    make signoff with proofs: 21 of 21 pass
 r21    6           global rt.  −10.4     −65.8       7.8       0         --     --          compact derivative: on to routing
 r22    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact derivative: SIGNOFF PASS
+r23    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    shared scripts: releases rebuilt equal
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -63,7 +64,9 @@ ran ``make signoff`` with the proofs on a copy of run r18's build folder;
 its databases are equal to run r18's. Row r21 is the compact derivative
 (specification, section 15) at global routing, with the patched copy's
 constraints, and row r22 the same layout's sign-off run on its final
-database.
+database. Row r23 rebuilt releases 1.0 and 1.1 with the scripts that the
+derivative shares; its databases equal run r18's, whose figures it
+repeats.
 
 Records:
 
@@ -88,6 +91,7 @@ Records:
 - ``r20_signoff_proofs.rst``
 - ``r21_compact_placement.rst``
 - ``r22_compact_signoff.rst``
+- ``r23_release_rebuild.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.
