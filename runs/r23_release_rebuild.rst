@@ -3,9 +3,9 @@
    r23_release_rebuild.rst : releases 1.0 and 1.1 with the shared scripts
    ===========================================================================
 
-====================================================
+=====================================================
 Run r23: releases 1.0 and 1.1 with the shared scripts
-====================================================
+=====================================================
 
 The compact derivative reuses the macro's stage scripts, which now take
 their build folder, constraints and settings from make, and the macro's
