@@ -29,6 +29,7 @@ e201484    11     --          a copy of an 18 GB build folder, two short   1,526
                               proof runs
 b59d2f8    11     --          nothing                                      1,391 s (23 min)   1,312 s      prove 88 s          --
 91a9777    11     --          not recorded                                 1,630 s (27 min)   --           --                  --
+fc646ed    11     7           the eight-thread release rebuild (r23)       1,759 s (29 min)   1,605 s      early 154 s         --
 =========  =====  ==========  ===========================================  =================  ===========  ==================  ======
 
 The runs up to ``11f7c08`` had 9 steps. ``b3730ab`` and ``97acff2`` had
@@ -38,7 +39,9 @@ prove``) made 11 from ``e201484`` on. Commit ``97acff2`` differs from
 ``b3730ab`` only in documents and a test comment. The runs with a record
 were made on a clean checkout. The runs on ``8cd30d4``, ``b59d2f8`` and ``91a9777``
 belong to no run record, and the time of ``91a9777`` is the one that
-the CI service reported on landing.
+the CI service reported on landing. The run on ``fc646ed`` ran ``.ci/run``
+on a clean clone with ``CI_THREADS=7`` beside run r23, so its time is
+not that of an idle machine.
 
 The rows up to ``8cd30d4`` ran on the machine used before run r18. Those
 of ``f41b0f0`` and ``e201484`` ran on the machine of runs r18 and r19,
