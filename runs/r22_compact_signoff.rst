@@ -131,6 +131,10 @@ database it plants the same break as before.
 Not run
 =======
 
-``signoff run --release`` was not run on this build, and the derivative
-was not built by ``make signoff`` from a clean clone. The hold margin at FF (2.7 ps) is as small as
+The derivative was not built by ``make signoff`` from a clean clone.
+``signoff run signoff/eepp_compact.toml --release`` ran afterwards on the
+same build and the same committed views, with 7 jobs, and gave ``SIGNOFF
+PASS eepp_compact: 31 passed; not applicable: frozen, antenna, levels`` in
+1,349 s; its record check compared the 16 figures that the first run had
+written and passed. The hold margin at FF (2.7 ps) is as small as
 release 1.1's.

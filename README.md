@@ -84,10 +84,11 @@ most 21,300 um2), with the same clock of 889 ps at SS, the same port
 budgets and limits and the function of release 1.1. It lays out the ECO's
 patched copy in `build/compact` with the stage scripts of the macro and
 its own settings (`flow/settings/compact.tcl`). Run r22 gave `SIGNOFF PASS
-eepp_compact: 30 passed` on a development build, and every own check
-passed; its views are in `views/compact/`. It has not yet been built by
-`make signoff` from a clean clone, and `signoff run --release` has not
-been run on it, so it is not released.
+eepp_compact: 30 passed` on a development build, every own check
+passed, and `signoff run --release` on the same build gave `SIGNOFF PASS
+eepp_compact: 31 passed`. Its views are in `views/compact/`. It has not
+yet been built by `make signoff` from a clean clone with the two
+releases, so it is not released.
 
 Known weaknesses:
 
