@@ -31,6 +31,8 @@ synchronizers and the top-level clock, port and hold buffers are not coloured.
 The placed layout of that run is in [placed.png](doc/images/placed.png).
 The new cells of the counter ECO of release 1.1 are drawn in red in
 [eco1_new_cells_release11.png](doc/images/eco1_new_cells_release11.png).
+The compact derivative's routed layout (run r22) is in
+[compact_routed.png](doc/images/compact_routed.png).
 
 ## Targets and results
 
