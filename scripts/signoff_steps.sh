@@ -30,10 +30,13 @@ step() {
   fi
 }
 
-# SIGNOFF OPEN exits 0 as well, so the verdict line is read.
+# SIGNOFF OPEN exits 0 as well, so the verdict line is read. The runs
+# compare their figures with runs/signoff.csv and do not write it, so that
+# the record check is made and the three runs never write the file at
+# once. A change that moves the figures is recorded by hand (--record).
 signoff_run() {
   local name=$1
-  signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-8}" --record --out build/signoff/$name \
+  signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/$name \
     > build/signoff-$name.log 2>&1
   tail -n 3 build/signoff-$name.log
   local verdict

@@ -158,7 +158,8 @@ The sign-off command is
 It builds release 1.0 to GDS with its views, then the counter ECO on its
 final database with the ECO's views, and beside them the compact
 derivative at its own thread count (`COMPACT_THREADS`, 7). It runs
-`signoff run --record` and the own checks on all three, and writes each
+`signoff run`, whose record check compares the figures with
+`runs/signoff.csv`, and the own checks on all three, and writes each
 step's verdict to `build/signoff-steps.txt`. It fails when any step
 fails. From a clean clone it took 3 h 3 min for releases 1.0 and 1.1 (run
 r18); with the derivative it has not yet run. The release bars are then
