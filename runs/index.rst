@@ -38,6 +38,7 @@ r20    6           GDS, ECO    7.4       0.0         3.1       0         0      
 r21    6           global rt.  −10.4     −65.8       7.8       0         --     --          compact derivative: on to routing
 r22    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact derivative: SIGNOFF PASS
 r23    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    shared scripts: releases rebuilt equal
+r24    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact rebuilt equal from a clean clone
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -66,7 +67,8 @@ its databases are equal to run r18's. Row r21 is the compact derivative
 constraints, and row r22 the same layout's sign-off run on its final
 database. Row r23 rebuilt releases 1.0 and 1.1 with the scripts that the
 derivative shares; its databases equal run r18's, whose figures it
-repeats.
+repeats. Row r24 rebuilt the derivative from a clean clone, equal to
+run r22's build.
 
 Records:
 
@@ -92,6 +94,7 @@ Records:
 - ``r21_compact_placement.rst``
 - ``r22_compact_signoff.rst``
 - ``r23_release_rebuild.rst``
+- ``r24_compact_rebuild.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.

@@ -90,7 +90,8 @@ eepp_compact: 30 passed` on a development build, every own check
 passed, and `signoff run --release` on the same build gave `SIGNOFF PASS
 eepp_compact: 31 passed`. Its views are in `views/compact/`. It has not
 yet been built by `make signoff` from a clean clone with the two
-releases, so it is not released.
+releases, so it is not released, though a clean clone built it again
+equal to run r22's build (run r24).
 
 Known weaknesses:
 
