@@ -1371,6 +1371,30 @@ VSS. The sign-off run measures it. A miss would be closed by a denser M5
 and M6 grid over the lane tables' south edge, where the core grid joins
 theirs, and not by a change to the register file grid.
 
+Run r22 measured 0.77% on VDD and 0.86% on VSS, below both ends of the
+estimate. The sign-off command's voltage maps of runs r18 and r22
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``) were then read side
+by side:
+
+=====================================  ===============  ===============
+Figure (VDD / VSS)                     Run r18          Run r22
+=====================================  ===============  ===============
+worst drop, a register file pin        0.81% / 0.89%    0.77% / 0.86%
+worst drop of a standard cell          0.75% / 0.77%    0.60% / 0.53%
+mean drop of the standard cells        0.061% / 0.051%  0.066% / 0.057%
+=====================================  ===============  ===============
+
+On both designs and both rails the worst point is a register file's pin
+row 8.544 um above its south edge. The cells' mean drop rose by 8% and
+12%, as the estimate assumed, and their worst points are clock buffers
+beside the register files. The estimate's error was to scale the register
+files' share with the cell density: the worst drop is set by the register
+files' own grids and where the core grid meets them, which did not scale.
+The one difference found near them is the place of the M8 straps: the
+register files lie 6.72 um lower on the smaller outline, against a strap
+pitch of 5.4 um, so each strap lies 1.32 um differently relative to them.
+That this gives the fall of 0.03 points was not tested by a run.
+
 15.4 Expected difficulties
 --------------------------
 

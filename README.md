@@ -123,8 +123,11 @@ Known weaknesses:
   8.5 ps of their estimate once routed, and three rounds were needed.
 - The derivative's hold margin at FF is 2.7 ps, on a path from
   `lms_error` into `lms` (run r22), about as small as release 1.1's.
-- The derivative's IR drop came out below the estimate of section 15.3,
-  and the reason was not investigated (run r22).
+- The IR estimate of section 15.3 scaled the register files' share of the
+  drop with the cell density, and the voltage maps show that it does not:
+  the worst point of both designs is a register file pin. How much of the
+  derivative's lower figure comes from the M8 straps' new place relative
+  to the register files was not isolated by a run.
 - The config run's drain probes depend on where the two clocks stand when
   they start, so its counter checks keep the accesses and waits of release
   1.0, and the new arithmetic checks are in the events run.
