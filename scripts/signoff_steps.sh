@@ -7,7 +7,8 @@
 # release's sign-off and own checks then run beside the counter ECO's
 # layout stages, which start from its final database, and the ECO's
 # sign-off runs beside the ECO's own checks. The derivative's sign-off runs
-# beside its own checks. Each step's verdict goes to
+# beside its own checks. The three sign-off runs take turns (signoff_run).
+# Each step's verdict goes to
 # build/signoff-steps.txt, and the lines of the steps that run side by side
 # carry the name of their branch.
 set -uo pipefail
@@ -34,9 +35,15 @@ step() {
 # compare their figures with runs/signoff.csv and do not write it, so that
 # the record check is made and the three runs never write the file at
 # once. A change that moves the figures is recorded by hand (--record).
+#
+# One sign-off run at a time: each holds build/signoff.lock while it runs,
+# and the others wait for it. Two runs beside the ECO's detailed routing
+# (14 GB) used all of the machine's 48 GB twice in run r25, and the kernel
+# killed the router.
 signoff_run() {
   local name=$1
-  signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/$name \
+  flock build/signoff.lock \
+    signoff run signoff/$name.toml -j "${SIGNOFF_JOBS:-8}" --out build/signoff/$name \
     > build/signoff-$name.log 2>&1
   tail -n 3 build/signoff-$name.log
   local verdict
