@@ -39,6 +39,7 @@ r21    6           global rt.  −10.4     −65.8       7.8       0         -- 
 r22    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact derivative: SIGNOFF PASS
 r23    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    shared scripts: releases rebuilt equal
 r24    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact rebuilt equal from a clean clone
+r25    6           GDS, ECO    11.4      0.0         2.7       0         0      13,126.7    three designs: out of memory; resumed, all pass
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -68,7 +69,11 @@ constraints, and row r22 the same layout's sign-off run on its final
 database. Row r23 rebuilt releases 1.0 and 1.1 with the scripts that the
 derivative shares; its databases equal run r18's, whose figures it
 repeats. Row r24 rebuilt the derivative from a clean clone, equal to
-run r22's build.
+run r22's build. Row r25 built all three designs from a clean clone for
+release 1.2; the machine ran out of memory twice, and the build was
+completed by a third ``make signoff`` after the sign-off runs were made
+to take turns. Its row gives the derivative's figures, and its databases
+equal those of runs r18 and r22.
 
 Records:
 
@@ -95,6 +100,7 @@ Records:
 - ``r22_compact_signoff.rst``
 - ``r23_release_rebuild.rst``
 - ``r24_compact_rebuild.rst``
+- ``r25_release12.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.

@@ -42,7 +42,7 @@ command's and the clock figures are those of `make check-final`, both on the
 final database with extracted parasitics and propagated clocks. Both meet
 every limit, and the record of run r18 also gives release 1.0's figures.
 
-| Target                                                     | Limit                                                                       | `eepp` release 1.1, run r18                                                                | `eepp_compact`, release 1.2, run r22                                  |
+| Target                                                     | Limit                                                                       | `eepp` release 1.1, run r18                                                                | `eepp_compact`, release 1.2, runs r22 and r25                         |
 |------------------------------------------------------------|-----------------------------------------------------------------------------|--------------------------------------------------------------------------------------------|-----------------------------------------------------------------------|
 | Throughput, block latency                                  | at least 4.0 positions/cycle, at most 26 cycles                             | 4.0, 23 cycles                                                                             | 4.0, 23 cycles                                                        |
 | Bench on RTL, gate-level runs                              | all pass                                                                    | 16 of 16 items with the counter tests, 24 of 24 items (synthesis and final netlists)       | 16 of 16 items, 24 of 24 items (synthesis and final netlists)         |
@@ -80,18 +80,22 @@ integration notes say what changed for software. Release 1.0 is commit
 views in `views/`, and `make gds` still builds it. No item stands in
 `signoff/pending`.
 
-**Release 1.2 is in progress.** It adds `eepp_compact` (section 15), a copy
-of the macro on a die 10.6% smaller (21,192.6 um2 against the goal of at
-most 21,300 um2), with the same clock of 889 ps at SS, the same port
-budgets and limits and the function of release 1.1. It lays out the ECO's
-patched copy in `build/compact` with the stage scripts of the macro and
-its own settings (`flow/settings/compact.tcl`). Run r22 gave `SIGNOFF PASS
-eepp_compact: 30 passed` on a development build, every own check
-passed, and `signoff run --release` on the same build gave `SIGNOFF PASS
-eepp_compact: 31 passed`. Its views are in `views/compact/`. It has not
-yet been built by `make signoff` from a clean clone with the two
-releases, so it is not released, though a clean clone built it again
-equal to run r22's build (run r24).
+**Release 1.2 is signed off on a build but not yet released.** It adds
+`eepp_compact` (section 15), a copy of the macro on a die 10.6% smaller
+(21,192.6 um2 against the goal of at most 21,300 um2), with the same clock
+of 889 ps at SS, the same port budgets and limits and the function of
+release 1.1. It lays out the ECO's patched copy in `build/compact` with
+the stage scripts of the macro and its own settings
+(`flow/settings/compact.tcl`), and its views are in `views/compact/`. In
+run r25, at commit `4841fff`, one build from a clean clone of all three
+designs gave `SIGNOFF PASS eepp: 31 passed`, `SIGNOFF PASS eepp_eco1: 32
+passed` and `SIGNOFF PASS eepp_compact: 31 passed` with `--release`, and
+every own check passed on it. That build needed three `make signoff`
+runs, because the machine ran out of memory twice in the ECO's detailed
+routing before the sign-off runs were made to take turns, so the one
+uninterrupted `make signoff` from an empty folder that a release needs
+is still to run. Every database of the build equals that of runs r18 and
+r22 byte for byte.
 
 Known weaknesses:
 
@@ -128,6 +132,10 @@ Known weaknesses:
   the worst point of both designs is a register file pin. How much of the
   derivative's lower figure comes from the M8 straps' new place relative
   to the register files was not isolated by a run.
+- `make signoff` with the three designs has not run uninterrupted from
+  an empty folder, so its wall time and its memory peak are not measured.
+  With the sign-off runs taking turns, its ECO part peaked at 41.2 GB of
+  the 48 GB (run r25).
 - The config run's drain probes depend on where the two clocks stand when
   they start, so its counter checks keep the accesses and waits of release
   1.0, and the new arithmetic checks are in the events run.
@@ -165,8 +173,12 @@ derivative at its own thread count (`COMPACT_THREADS`, 7). It runs
 `signoff run`, whose record check compares the figures with
 `runs/signoff.csv`, and the own checks on all three, and writes each
 step's verdict to `build/signoff-steps.txt`. It fails when any step
-fails. From a clean clone it took 3 h 3 min for releases 1.0 and 1.1 (run
-r18); with the derivative it has not yet run. The release bars are then
+fails. Its three sign-off runs take turns on a lock, since two of them beside
+the ECO's detailed router (14 GB) used all of the machine's 48 GB (run
+r25), and nothing else should run beside it on such a machine. From a
+clean clone it took 3 h 3 min for releases 1.0 and 1.1 (run r18). With
+the derivative it has not yet run in one go: run r25 estimates about 3.3
+hours from the times of its parts. The release bars are then
 checked on the same build with
 
     signoff run signoff/eepp.toml --release --out build/signoff-release/eepp
