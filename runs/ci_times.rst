@@ -30,6 +30,8 @@ e201484    11     --          a copy of an 18 GB build folder, two short   1,526
 b59d2f8    11     --          nothing                                      1,391 s (23 min)   1,312 s      prove 88 s          --
 91a9777    11     --          not recorded                                 1,630 s (27 min)   --           --                  --
 fc646ed    11     7           the eight-thread release rebuild (r23)       1,759 s (29 min)   1,605 s      early 154 s         --
+0b1f35c    11     --          not recorded                                 1,344 s (22 min)   --           --                  --
+f3f4e45    11     15          nothing                                      1,307 s (22 min)   1,229 s      prove 76 s          r25
 =========  =====  ==========  ===========================================  =================  ===========  ==================  ======
 
 The runs up to ``11f7c08`` had 9 steps. ``b3730ab`` and ``97acff2`` had
@@ -41,7 +43,10 @@ were made on a clean checkout. The runs on ``8cd30d4``, ``b59d2f8`` and ``91a977
 belong to no run record, and the time of ``91a9777`` is the one that
 the CI service reported on landing. The run on ``fc646ed`` ran ``.ci/run``
 on a clean clone with ``CI_THREADS=7`` beside run r23, so its time is
-not that of an idle machine.
+not that of an idle machine. The time of ``0b1f35c`` is the one that the
+CI service reported on landing. The run on ``f3f4e45`` ran ``.ci/run`` on
+a clean clone with an empty HOME on the idle machine after run r25, with
+``CI_THREADS`` unset (15 cores).
 
 The rows up to ``8cd30d4`` ran on the machine used before run r18. Those
 of ``f41b0f0`` and ``e201484`` ran on the machine of runs r18 and r19,

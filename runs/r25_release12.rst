@@ -186,6 +186,13 @@ at SS / TT / FF; insertion delay 303.3 / 244.5 / 215.5 ps, skew 55.4 /
 power 57.8 mW on the workload; 91,378 cells synthesized, 89,152 placed and
 91,988 final. No figure of release 1.0 or 1.1 moved.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit ``f3f4e45``, which holds this
+record, ran with an empty HOME on the idle machine after the release
+bars: 11 of 11 steps passed in 1,307 s, placement 1,229 s.
+
 Memory
 ======
 
