@@ -9,9 +9,9 @@ PYTHON       ?= python3
 THREADS      ?= 8
 SIGNOFF_JOBS ?= 4
 
-# The released macro builds in build/eepp. The compact derivative
-# (VARIANT=compact, mk/compact.mk) lays out the ECO's patched copy in
-# build/compact with its own settings.
+# Release 1.0 builds in build/eepp. The layouts of the repaired copy
+# (VARIANT=full or compact, mk/derivatives.mk) build in build/full and
+# build/compact, each with its own settings.
 VARIANT     ?= eepp
 release_out := build/eepp
 
@@ -22,7 +22,7 @@ constraints := flow/constraints
 else
 out         := build/$(VARIANT)/eepp
 work        := build/$(VARIANT)/orfs
-constraints := build/eco1/src/flow/constraints
+constraints := build/repair/src/flow/constraints
 endif
 settings := flow/settings/$(VARIANT).tcl
 layout_env := EEPP_OUT=$(out) EEPP_CONSTRAINTS=$(constraints) EEPP_SETTINGS=$(settings)
@@ -68,9 +68,9 @@ $(out)/1_synth.v: $(out)/synth.hash
 	cp $(out)/1_2_yosys.v $@
 	$(PYTHON) scripts/count_cells.py $@ | tee $(out)/1_synth_cells.txt
 else
-# A derivative lays out the ECO's synthesis of the patched copy, which
-# uses the release settings.
-$(out)/1_synth.v: $(eco_out)/1_synth.v
+# A derivative lays out the synthesis of the repaired copy, which uses
+# the release settings.
+$(out)/1_synth.v: $(repair_out)/1_synth.v
 	mkdir -p $(@D)
 	cp $< $@
 	$(PYTHON) scripts/count_cells.py $@ | tee $(out)/1_synth_cells.txt

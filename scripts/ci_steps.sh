@@ -57,8 +57,8 @@ rtl_steps() {
   step vectors      make --no-print-directory vectors
   step bench        make --no-print-directory bench SIGNOFF_JOBS=$bench_jobs
   step reset-xcheck make --no-print-directory reset-xcheck
-  step eco-bench    make --no-print-directory eco-bench SIGNOFF_JOBS=$bench_jobs
-  # After eco-bench, which writes the ECO's patched copy that two proofs read
+  step repair-bench make --no-print-directory repair-bench SIGNOFF_JOBS=$bench_jobs
+  # After repair-bench, which writes the repaired copy that two proofs read
   step prove        make --no-print-directory -j 3 prove
 }
 
@@ -79,7 +79,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names=(model vectors bench reset-xcheck eco-bench prove place early check-floorplan check-floorplan-fault scan-sim)
+names=(model vectors bench reset-xcheck repair-bench prove place early check-floorplan check-floorplan-fault scan-sim)
 passed=0
 failed=0
 failures=()

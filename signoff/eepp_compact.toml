@@ -3,25 +3,25 @@
 # ============================================================================
 
 include = "signoff/eepp_compact.limits.toml"
-design  = "build/eco1/src/design.json"
+design  = "build/repair/src/design.json"
 patience = 4
 
-# The derivative lays out the ECO's patched copy (release 1.1) on its own
-# outline, from synthesis on.
+# The derivative lays out the repaired copy (the counter patch and the core
+# reset notice) on its own outline, from synthesis on.
 [files]
 synth = "build/compact/eepp/1_synth.v"
 odb   = "build/compact/eepp/6_final.odb"
 gds   = "build/compact/eepp/6_final.gds"
 
-# Modes, with the patched copy's constraints (the func mode adds the
-# two-cycle paths of the counter writes)
+# Modes, with the copy's constraints (the func mode adds the two-cycle
+# paths of the counter writes)
 [[mode]]
 name = "func"
-sdc  = ["build/eco1/src/flow/constraints/eepp_func.sdc"]
+sdc  = ["build/repair/src/flow/constraints/eepp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/eco1/src/flow/constraints/eepp_shift.sdc"]
+sdc  = ["build/repair/src/flow/constraints/eepp_shift.sdc"]
 
 # SRAM macros of the platform, with our behavioural models
 [[macro]]
@@ -92,16 +92,23 @@ built     = "build/compact/views/*.csv"
 committed = "views/compact/*.sdc"
 built     = "build/compact/views/*.sdc"
 
-# Faults of the patched copy's function, as for release 1.1
+# Faults of the copy's function: the counter write of release 1.0, a
+# counter write one edge early, and a core that becomes ready again before
+# the APB side has seen its reset
 [[fault]]
-patch = "tests/faults/counter_write_clears.patch"
+patch = "tests/faults/repair_counter_write_clears.patch"
 build = "true"
 fails = "bench"
 
 [[fault]]
-patch   = "tests/faults/counter_write_decode.patch"
-command = "make bench-run BENCH_ROOT=build/eco1/src BENCH_TEST=events BENCH_DIR=build/compact/bench-run"
+patch   = "tests/faults/repair_counter_write_decode.patch"
+command = "make bench-run BENCH_ROOT=build/repair/src BENCH_TEST=events BENCH_DIR=build/compact/bench-run"
 says    = "access_settled"
+
+[[fault]]
+patch = "tests/faults/core_reset_unnoticed.patch"
+build = "true"
+fails = "bench"
 
 # Faults planted in the derivative's own layout
 [[fault]]
@@ -128,8 +135,8 @@ needs   = ["build/compact/eepp/6_final.odb"]
 # Crossings between clk and apb_clk
 [[crossing]]
 scheme = "synchroniser"
-from   = ["apb_slave.req", "apb_reset_sync.reset", "core_regs.ack", "core_regs.core_ready"]
-reason = "handshake request, acknowledge, core ready flag and the synchronized APB reset, each through a two-stage eepp_sync of the receiving clock"
+from   = ["apb_slave.req", "apb_slave.notice_ack", "apb_reset_sync.reset", "core_regs.ack", "core_regs.core_ready", "core_regs.reset_notice"]
+reason = "handshake request, acknowledge, core ready flag, core reset notice and its acknowledge, and the synchronized APB reset, each through a two-stage eepp_sync of the receiving clock"
 
 [[crossing]]
 scheme = "qualified"
