@@ -60,8 +60,13 @@ ID    Severity  Failing case                                          Fix       
                 does not see.                                         cells and confirmed after placement.
 14    serious   Clearing the enable mid-sector allows configuration   Configuration writes need the enable clear and the    config
                 writes under the sector still in flight.              block idle (STATUS.BUSY). An idle feed drains BUSY.
-15    serious   A core reset shorter than one APB period is missed    The core holds its ready flag low from reset until    reset_access
-                by the APB side, and the access hangs.                it has seen the request low.
+15    serious   A core reset shorter than one APB period is missed    The reset sets a notice that it does not clear, and   reset_access (short
+                by the APB side, so the access hangs or a request     which falls only after the APB side has acknowledged  resets of 2 to 4 cycles
+                from before the reset is performed after it.          it. The APB side ends every access with PSLVERR       at every clk edge of an
+                                                                      while it sees the notice, and the core is ready       access)
+                                                                      again only after the acknowledge has fallen and the
+                                                                      request is seen low (section 3.1, from release
+                                                                      1.2).
 16    serious   A short last block misses the 26-cycle limit, and     A partial last block is a framing error and passes    framing
                 its result overwrites the previous block's.           uncorrected. Two block results are kept in flight.
 17    serious   An event crossing a block boundary is scored against  A candidate must flip only positions inside one       events

@@ -60,9 +60,12 @@ south edge, one pair in each eighth of its width. The specification
 ====================
 
 ``clk`` (1.125 GHz) and ``apb_clk`` (250 MHz) are asynchronous. The macro
-crosses between them in one handshake with two-stage synchronizers, so the
-SoC may take them from unrelated sources. Both clocks must run while their
-resets are asserted.
+crosses between them in four-phase handshakes with two-stage synchronizers,
+so the SoC may take them from unrelated sources. The handshakes and the
+reset rules hold for any ratio of the two periods, with ``clk`` at 889 ps
+or slower and ``apb_clk`` at 4 ns or slower (specification, section 3).
+Both clocks must run while their resets are asserted. ``apb_clk`` may stop
+while no transfer is in flight and ``apb_rst_n`` is high.
 
 Every port budget counts from the mean clock arrival at the macro's
 registers (specification, section 13.6). The SoC clock tree must therefore
@@ -91,8 +94,9 @@ macro is timed with it at 0. In scan shift both clocks run at 100 MHz, and
 ``scan_en`` has the same budget against both, so it may change from each
 test clock edge and must be settled 4 ns after it.
 
-Each reset must be held for at least two cycles of its own clock. Either
-domain can be reset alone at any time, as the table shows.
+Each reset must be held for at least two cycles of its own clock, and
+``apb_rst_n`` also for at least two cycles of ``clk``. Either domain can be
+reset alone at any time, as the table shows.
 
 =============  ================================================================
 Reset          Effect
@@ -103,8 +107,10 @@ Reset          Effect
                their contents. An APB access in flight ends with PSLVERR
                unless the APB side had already seen the core's acknowledge,
                and every access ends at once with PSLVERR while the core is
-               in reset. ``feed_out`` goes on, because the repeat register
-               has no reset.
+               in reset. From release 1.2 an access whose setup phase starts
+               within 7 ``clk`` and 7 ``apb_clk`` cycles after ``rst_n``
+               rises may still end with PSLVERR. ``feed_out`` goes on,
+               because the repeat register has no reset.
 ``apb_rst_n``  An access in flight is abandoned, and stays performed if the
                core had performed it. ``apb_pready`` stays low while the reset
                lasts. The core's configuration and tables are not affected.
@@ -119,7 +125,8 @@ After power-up, software must load every master table entry (32 entries of
 five words), the target, the step shifts, the normalization target and the
 copy number, and then set CTRL.ENABLE, which acts at the next sector start.
 The tables are not reset, so after a core reset only the configuration
-registers need to be written again.
+registers need to be written again. A first access that ends with PSLVERR
+after a core reset is repeated until it completes.
 
 Configuration can be written only while CTRL.ENABLE is clear and
 STATUS.BUSY is low. A write at any other time ends with PSLVERR and changes

@@ -22,17 +22,23 @@ corrected output has no back-pressure.
 The APB3 port is a slave on ``apb_clk``. A transfer starts with ``apb_psel``
 high and ``apb_penable`` low, and is held with ``apb_penable`` high until
 ``apb_pready`` is high. Every transfer crosses to the core by a four-phase
-request and acknowledge, and completes in about 4 APB cycles plus 4 core
-cycles. ``apb_prdata`` is valid only in the cycle with ``apb_pready`` high and
-``apb_pwrite`` low, and is 0 otherwise. ``apb_pslverr`` is valid only with
-``apb_pready``.
+request and acknowledge. At the nominal clocks it takes 7 ``apb_clk``
+cycles from the setup phase to the cycle with ``apb_pready`` high, which
+is five wait states (28 ns). With ``clk`` at 889 ps it takes 6 or 7 cycles
+at an ``apb_clk`` period of 5 ns, and 6 from 6 ns up. ``apb_prdata`` is valid only in the cycle with
+``apb_pready`` high and ``apb_pwrite`` low, and is 0 otherwise.
+``apb_pslverr`` is valid only with ``apb_pready``.
 
 A transfer completes with PSLVERR and has no effect in these cases:
 
 - the address is not in the register map, or is not word aligned;
 - a write to a read-only register (ID, STATUS);
 - a configuration write while ENABLE is set or STATUS.BUSY is set;
-- the core is seen in reset by the APB side, or was reset during the transfer.
+- the core is seen in reset by the APB side when the transfer starts.
+
+A transfer during which the core is reset ends with PSLVERR. A table write
+may have been made before the reset, and no write is made after it
+(section 3.1 of the specification, from release 1.2).
 
 Bits of a register that are not listed read as 0 and are ignored on write.
 
@@ -51,7 +57,7 @@ Offset   Name        Type  Fields                                               
 0x00C    STATUS      RO    [0] ACTIVE, [1] BUSY                                  0
 0x010    TARGET      C     [5:0] g0, [13:8] g1, [21:16] g2, two's complement     0
 0x014    STEP        C     [3:0] tap step shift, [11:8] inverse-std step shift   0
-0x018    NORM        C     [9:0] normalization target K                          0
+0x018    NORM        C     [9:0] normalization target K, unsigned                0
 0x020    SECTORS     CNT   [15:0] selected sectors started                       0
 0x024    BLOCKS      CNT   [15:0] whole blocks ranked                            0
 0x028    CORRECTED   CNT   [15:0] blocks corrected                               0
@@ -62,7 +68,12 @@ Offset   Name        Type  Fields                                               
 
 STATUS.ACTIVE is high while a selected sector is on the feed. STATUS.BUSY is
 high from the start of a selected sector until it has drained (section 8 of
-the specification). RO registers refuse writes.
+the specification). With edges counted as in section 9 of the
+specification, ACTIVE and BUSY rise at edge *S* + 2 and ACTIVE falls at
+edge *L* + 3, where *S* and *L* are the edges that sample the sector's
+first and last cycles on ``feed_in``. ACTIVE stays high across
+back-to-back selected sectors, and BUSY falls at edge *L* + 50 (*L* + 41
+for a one-cycle sector). RO registers refuse writes.
 
 CNT registers can be read at any time. A write of value *V* subtracts
 *V*\ [15:0] from the counter with a floor at 0, and an event counted in the
@@ -107,9 +118,13 @@ APB table read during an LMS update               the read returns the entry as 
 lane read and lane write of one entry, one edge   the read returns the old word (section 7.3 of the specification)
 counter write and count in one core cycle         the count is kept, and *V*\ [15:0] of the write is subtracted from
                                                   the sum with a floor at 0 (section 8.1 of the specification)
-access in flight at a core reset                  PSLVERR; a write may or may not have taken effect
+access in flight at a core reset                  PSLVERR, unless the APB side saw the acknowledge first; a table
+                                                  write may have been made before the reset, and no write is made
+                                                  after it
 access during a core reset                        PSLVERR at once, no effect
 access in flight at an APB reset                  abandoned, no completion; a write may or may not have taken effect
-first access after either reset ends              completes normally once the core is out of reset and has seen the
-                                                  request low
+first access after a core reset                   may end with PSLVERR if its setup phase starts within 7 clk cycles
+                                                  and 7 apb_clk cycles after rst_n rises, and completes normally
+                                                  after that (section 3.1 of the specification)
+first access after an APB reset                   completes normally once the core's acknowledge is seen low
 ================================================  ==================================================================

@@ -97,11 +97,19 @@ copy disturbs the feed of the next.
 ===========================
 
 ``clk`` has a period of 889 ps and ``apb_clk`` of 4 ns. The two are
-asynchronous. Every flip-flop is a scan flip-flop without asynchronous reset.
+asynchronous. Every crossing between them is a four-phase handshake through
+two-stage synchronizers that counts no cycles, so the handshake and the
+reset rules of sections 3.1 and 3.2 hold for any ratio of the two periods,
+with ``clk`` at 889 ps or slower and ``apb_clk`` at 4 ns or slower. Every
+flip-flop is a scan flip-flop without asynchronous reset.
 Each raw reset enters its own two-stage synchronizer, and all logic behind it
 is reset synchronously while the synchronized reset is asserted. Both clocks
 must run while their reset is asserted, and each reset must be asserted for
-at least two cycles of its own clock. Every clock gate of registers that are reset has its enable ORed with its
+at least two cycles of its own clock. The APB reset must also last at least
+two ``clk`` cycles, which it does whenever the ``apb_clk`` period is at
+least the ``clk`` period, so that the core sees it (section 3.2).
+``apb_clk`` may stop while no transfer is in flight and ``apb_rst_n`` is
+high. Every clock gate of registers that are reset has its enable ORed with its
 domain's synchronized reset, so registers behind a closed gate are reset too.
 Registers without reset (the master table, the APB hold registers, the read
 data captures and pipeline data) are gated by their load enable, so a reset
@@ -128,15 +136,43 @@ before the reset are in the lane tables too and the master table and the four
 lane tables keep equal contents. Software must load every table
 entry after power-up. ``feed_out`` is not affected.
 
-An APB access in flight when the core enters reset ends with PSLVERR, unless
-the core had already acknowledged it and the APB side saw the acknowledge
-first, in which case it completes normally with correct read data. A write
-that ends with PSLVERR may or may not have taken effect. After its reset the core ignores
-a pending request until it has seen the request low, so a request from before
-the reset is never performed twice. The core holds its ``ready`` flag low from
-the reset until it has seen the request low, and the APB side answers every
-access at once with PSLVERR while it sees that flag low. A core reset of any
-width is therefore seen by the APB side, and an access never waits for ever.
+A transfer during which the core is reset ends with PSLVERR, unless the
+core had already acknowledged it and the APB side saw the acknowledge
+first, in which case it completes normally with correct read data. A table
+write may have been made before the reset, and no write is made after it.
+An access that completes with OKAY in this way does so no later than three
+``apb_clk`` periods after the first ``clk`` edge at which the synchronized
+reset is asserted, which is two or three ``clk`` cycles after ``rst_n``
+falls.
+
+The reset reaches the APB side by a four-phase handshake, so a core reset
+of any width is seen there. The synchronized reset sets a reset notice,
+which the reset does not clear. From the cycle in which the APB side first
+sees the notice, it ends the access in flight with PSLVERR, answers every
+new access at once with PSLVERR and acknowledges the notice. The notice
+falls at the first edge after the reset at which the core sees the
+acknowledge. The core's ``ready`` flag is cleared by the reset and set
+again only when the core sees the acknowledge low and the request low, and
+the APB side starts no request while it sees the flag low or the notice
+high. A request from before the reset is therefore never performed after
+it, and an access never waits for ever. After its reset the core also
+ignores a pending request until it has seen the request low, so no request
+is performed twice.
+
+An access whose setup phase starts within 7 ``clk`` cycles and 7
+``apb_clk`` cycles after ``rst_n`` rises may end with PSLVERR, and later
+ones complete normally. For a reset of more than 3 ``apb_clk`` and 4
+``clk`` cycles the window is 6 ``clk`` cycles and 4 ``apb_clk`` cycles,
+because the notice has been acknowledged before the reset ends. If
+``apb_clk`` is stopped during a core reset, the APB side sees the notice
+at its second edge after it runs again, and an access whose setup phase
+starts before its seventh edge may end with PSLVERR.
+
+The notice is part of release 1.2 (section 16). In releases 1.0 and 1.1
+the core set its ``ready`` flag again as soon as it saw the request low,
+so the flag could be low for less than one ``apb_clk`` period. A core reset
+of two to four ``clk`` cycles early in an access was then missed by the
+APB side, and a request from before the reset could be performed after it.
 
 3.2 Reset of the APB domain alone
 ---------------------------------
@@ -146,8 +182,12 @@ abandoned, and if the core had already performed it, it stays performed. The
 APB side raises ``apb_pready`` for no access while its synchronized reset is
 asserted. After the reset it waits until the core's acknowledge is low before
 it starts a request. The core sees the synchronized APB reset and holds its
-acknowledge low while it lasts. Core configuration and the tables are not
-affected.
+acknowledge low while it lasts. The APB side drops the request one
+``apb_clk`` cycle after its synchronized reset rises, and the core starts no
+request while it sees that reset, so a request from before an APB reset is
+never started after the core has seen it. The acknowledge of a core reset
+notice is cleared by the APB reset and follows the notice again after it.
+Core configuration and the tables are not affected.
 
 4. Sectors and framing
 ======================
@@ -483,7 +523,11 @@ value read is the entry as it is in the core cycle that serves the read.
 The counters SECTORS, FRAMING (section 4), BLOCKS, CORRECTED and FAILED
 (section 6.4) are 16 bits wide and saturate at 65535. They can be read at
 any time, and the value read is the count in the core cycle that serves the
-read.
+read. With edges counted as in section 9, SECTORS counts at edge *S* + 3
+and FRAMING at edge *L* + 3, where *S* and *L* are the edges that sample
+the sector's first and last cycles on ``feed_in`` (a sector ended by a gap
+or a restart included), and BLOCKS, CORRECTED and FAILED count at edge 36
+counted from the block's first cycle.
 
 A write of value *V* to a counter subtracts *V*\ [15:0] from it, with a
 floor at 0. An event that the counter counts in the core cycle that serves
@@ -502,10 +546,11 @@ four count as usual.
 This rule holds from release 1.1. In release 1.0 a write of any value
 cleared the counter, and an event counted in the cycle of the write was
 lost. Every event counted between software's read and its clearing write was
-lost too. A transfer takes about 4 APB cycles and 4 core cycles (about
-20 ns), and under sustained traffic a block is ranked every 16 core cycles
-(14.2 ns), so each read and clear lost one or two blocks from BLOCKS at
-least, and from CORRECTED those of them that were corrected.
+lost too. A transfer takes 7 ``apb_clk`` cycles from its setup phase to its
+ready cycle at the nominal clocks (28 ns), and under sustained traffic a
+block is ranked every 16 core cycles (14.2 ns), so each read and clear lost
+one or two blocks from BLOCKS at least, and from CORRECTED those of them
+that were corrected.
 
 9. Pipeline and latency
 =======================
@@ -1254,18 +1299,18 @@ database, with the 236 removed cells listed as its exceptions
 ===================================
 
 Release 1.2 adds ``eepp_compact``, a copy of the macro on a die at least
-10% smaller, for an SoC that has less room. It has the function of
-release 1.1 (the patched copy of section 14.1), the same clock of 889 ps
-at SS, the same ports, port budgets, pin rules and limits, and the cell
-name ``eepp``, so it replaces the macro in an SoC and is not used beside
-it. It is laid out from the ECO's synthesis of the patched copy, which
-uses the release settings, on an outline of its own, and has its own
+10% smaller, for an SoC that has less room. It has the function of the
+repaired copy of section 16, the same clock of 889 ps at SS, the same
+ports, port budgets, pin rules and limits, and the cell name ``eepp``, so
+it replaces the macro in an SoC and is not used beside it. It is laid out
+from the synthesis of the repaired copy, which uses the release settings,
+on an outline of its own, and has its own
 sign-off configuration (``signoff/eepp_compact.toml``) and hand-off views
 (``views/compact``). Releases 1.0 and 1.1 are not changed.
 
 The derivative reuses the stage scripts of the released macro. ``make``
 runs them with ``VARIANT=compact`` into ``build/compact`` at a thread
-count of its own (``COMPACT_THREADS``, 7), with the patched copy's
+count of its own (``COMPACT_THREADS``, 7), with the repaired copy's
 constraints and the settings file ``flow/settings/compact.tcl``. The
 settings of the released macro are in ``flow/settings/eepp.tcl``.
 
@@ -1420,3 +1465,66 @@ routing starts:
   more sinks for each cluster. The balance pass of section 13.5 may not
   converge. Insertion delay, skew and the port-register window are read
   from the clock tree stage's report against the limits of section 13.5.
+
+16. Release 1.2: core reset notice
+==================================
+
+Release 1.2 repairs the handshake of a core reset with the APB side
+(section 3.1) and lays out the repaired copy twice: ``eepp_full`` on the
+outline, pins and settings of release 1.0, so that it replaces release 1.0
+or 1.1 in the same place, and ``eepp_compact`` on the outline of section
+15. Both have the same function, and their cell name is ``eepp``.
+
+16.1 Patch and synthesis
+------------------------
+
+The RTL and bench changes are one patch, ``eco/core_reset_notice.patch``,
+applied after the counter patch of section 14.1. ``make repair-source``
+copies the sources to ``build/repair/src``, applies both patches there and
+writes the copy's design file.
+The repair adds one flip-flop on each side. The reset notice in
+``eepp_core_regs`` is set while the synchronized reset is asserted and
+cleared by the synchronized acknowledge, and the acknowledge in
+``eepp_apb_slave`` follows the synchronized notice and is cleared by the
+APB reset. Both cross through the existing two-stage synchronizers, which
+grow from two to three bits. The APB side treats the core as out of reset
+only while the synchronized ready flag is high and the synchronized notice
+is low, and the core sets its ready flag only when the notice and its
+synchronized acknowledge are both low and the request is seen low.
+
+The bench run ``reset_access`` of the copy adds a sweep of short core
+resets, because the bench has twelve runs at most. It writes TARGET,
+writes CTRL with ENABLE set and reads TARGET, each with a core reset of
+two, three and four ``clk`` cycles asserted at every ``clk`` edge from the
+rise of ``apb_psel`` to the ready cycle of the access, and writes TARGET
+with a reset of 40 cycles. It fails on an OKAY completion later than the
+bound of section 3.1, on an OKAY read that returns the value from after
+the reset, on any configuration register that does not read its reset
+value after the reset, and on an access refused after the window of
+section 3.1. The run also fails on an OKAY completion served after a
+reset from before it. On the copy without the repair it fails with 30
+errors, and on the repaired copy it passes. The fault
+``tests/faults/core_reset_unnoticed.patch`` restores the ready rule of
+release 1.1 in the repaired copy, and the bench must fail on it.
+
+The copy is synthesized with the release settings, as in section 14.1.
+
+16.2 Layout
+-----------
+
+The repaired copy is laid out from synthesis rather than as a second ECO
+on the database of release 1.1. That ECO left hold margins of 3.1 ps and a
+slew of 318 ps against the 320 ps limit on release nets beside its new
+wires, which a further ECO could not widen, and a new layout is built
+from a clean checkout in one pass beside the derivative. ``make`` runs the
+stage scripts with ``VARIANT=full`` into ``build/full`` at a thread count
+of its own (``FULL_THREADS``, 8), with the repaired copy's constraints and
+``flow/settings/full.tcl``, which takes the settings of release 1.0
+unchanged. The derivative runs beside it with ``VARIANT=compact``
+(``COMPACT_THREADS``, 7). ``make signoff`` builds and signs off both.
+
+Release 1.0 and the counter ECO of release 1.1 are no longer built by
+``make signoff``. Their RTL, patch, ECO scripts and sign-off
+configurations (``signoff/eepp.toml`` and ``signoff/eepp_eco1.toml``) stay
+in the repository, and they are built and signed off at the commit that
+the README names.

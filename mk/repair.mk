@@ -5,12 +5,11 @@
 .PHONY: repair-source repair-synth repair-bench
 
 # The counter patch and the reset notice repair, applied in that order to
-# the release 1.0 sources. The repair adds one bench run.
+# the release 1.0 sources
 repair_dir     := build/repair
 repair_src     := $(repair_dir)/src
 repair_out     := $(repair_dir)/eepp
 repair_patches := eco/counters_subtract.patch eco/core_reset_notice.patch
-repair_tests   := reset_notice
 repair_sdc     := $(repair_src)/flow/constraints/eepp_func.sdc $(repair_src)/flow/constraints/eepp_common.sdc \
                   $(repair_src)/flow/constraints/eepp_shift.sdc $(repair_src)/flow/constraints/eepp_views.sdc
 
@@ -26,7 +25,7 @@ $(repair_src)/design.json: $(eco_copied) design.json $(repair_patches) scripts/e
 	for patch in $(repair_patches); do \
 	  patch -d $(repair_src) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	$(PYTHON) scripts/eco_design.py design.json $(repair_src) $(addprefix --test ,$(repair_tests)) > $@.new
+	$(PYTHON) scripts/eco_design.py design.json $(repair_src) > $@.new
 	mv $@.new $@
 
 $(repair_sdc): $(repair_src)/design.json ;

@@ -4,20 +4,12 @@
 # ============================================================================
 """Print design.json with the sources, bench and data moved into the copy."""
 
-import argparse
 import json
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("design")
-parser.add_argument("copy_root")
-parser.add_argument("--test", action="append", default=[],
-                    help="bench run that the copy's patches add")
-arguments = parser.parse_args()
+design_path, copy_root = sys.argv[1], sys.argv[2].rstrip("/")
 
-copy_root = arguments.copy_root.rstrip("/")
-
-with open(arguments.design) as stream:
+with open(design_path) as stream:
     design = json.load(stream)
 
 
@@ -30,7 +22,6 @@ design["inc"] = [moved(path) for path in design["inc"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["bench"]["data"] = [moved(path) for path in design["bench"]["data"]]
-design["bench"]["plusargs"] += [f"+test={name}" for name in arguments.test]
 design["model"] = moved(design["model"])
 design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
 
