@@ -670,7 +670,9 @@ tool has proved it.
   delay buffer.
 
 With this mutant alive, the control figure of runs r15 and r16 is 95%
-against the 70% limit, and every other drawn mutant is caught.
+against the 70% limit, and every other drawn mutant is caught. In the
+repaired copy of release 1.2 (section 16) the same mutant is drawn as
+number 97, with the same figures.
 
 11.2 Proofs of the two-cycle paths
 ----------------------------------

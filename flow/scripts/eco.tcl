@@ -33,11 +33,14 @@ set_propagated_clock [all_clocks]
 
 set setup_before [sta::worst_slack -corner ss -max]
 set hold_before  [sta::worst_slack -corner ff -min]
-puts [format "before: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
-  $setup_before [sta::total_negative_slack -corner ss -max] $hold_before]
+set slew_before  [sta::max_slew_violation_count]
+puts [format "before: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps, %d slew violations" \
+  $setup_before [sta::total_negative_slack -corner ss -max] $hold_before $slew_before]
 
-# A round that starts with every check met passes its database on.
-if {$setup_before >= 0 && $hold_before >= 0} {
+# A round that starts with every check met passes its database on. Slew
+# counts too: in run r26 setup and hold were met after routing while five
+# pins of the LMS unit read up to 362 ps at SS (limit 320 ps).
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   puts "met before repair: database passed on unchanged"
   write_db $out/$target.odb
   file copy -force $out/$source.spef $out/$target.spef
@@ -229,6 +232,6 @@ write_spef $out/$target.spef
 read_spef -corner ss $out/$target.spef
 read_spef -corner ff $out/$target.spef
 
-puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps" \
+puts [format "after: setup WNS at SS %.1f ps, TNS %.1f ps, hold WNS at FF %.1f ps, %d slew violations" \
   [sta::worst_slack -corner ss -max] [sta::total_negative_slack -corner ss -max] \
-  [sta::worst_slack -corner ff -min]]
+  [sta::worst_slack -corner ff -min] [sta::max_slew_violation_count]]

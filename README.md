@@ -157,38 +157,45 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs `make model`, `vectors`, `bench`, `reset-xcheck`, `eco-bench` and
-`prove` beside the layout build to `build/eepp/3_place.odb`, then the early
-sign-off, the floorplan check, its fault and the scan shift on that
-database. The steps and their times by commit are in the record of the
+It runs `make model`, `vectors`, `bench`, `reset-xcheck`, `repair-bench`
+and `prove` beside the layout build to `build/eepp/3_place.odb`, then the
+early sign-off, the floorplan check, its fault and the scan shift on that
+database. `bench` and `reset-xcheck` run on the release 1.0 RTL,
+`repair-bench` runs the bench of the repaired copy, and the placement is
+release 1.0's, which uses the same stage scripts and settings as
+`eepp_full`. The steps and their times by commit are in the record of the
 [CI times](runs/ci_times.rst).
 
 The sign-off command is
 
     make signoff
 
-It builds release 1.0 to GDS with its views, then the counter ECO on its
-final database with the ECO's views, and beside them the compact
-derivative at its own thread count (`COMPACT_THREADS`, 7). It runs
-`signoff run`, whose record check compares the figures with
-`runs/signoff.csv`, and the own checks on all three, and writes each
-step's verdict to `build/signoff-steps.txt`. It fails when any step
-fails. Its three sign-off runs take turns on a lock, since two of them beside
-the ECO's detailed router (14 GB) used all of the machine's 48 GB (run
-r25), and nothing else should run beside it on such a machine. From a
-clean clone it took 3 h 3 min for releases 1.0 and 1.1 (run r18). With
-the derivative it has not yet run in one go: run r25 estimates about 3.3
-hours from the times of its parts. The release bars are then
-checked on the same build with
+It synthesizes the repaired copy once and builds its two layouts side by
+side, `eepp_full` at `FULL_THREADS` (8) and `eepp_compact` at
+`COMPACT_THREADS` (7), each to GDS with its views. It then runs `signoff
+run`, whose record check compares the figures with `runs/signoff.csv`,
+and the own checks on both, and writes each step's verdict to
+`build/signoff-steps.txt`. It fails when any step fails. The two sign-off
+runs take turns on a lock (`build/signoff.lock`), since two of them beside
+a detailed router used all of the machine's 48 GB in run r25.
+@@WALL@@ The release bars are then checked on the same build with
 
-    signoff run signoff/eepp.toml --release --out build/signoff-release/eepp
-    signoff run signoff/eepp_eco1.toml --release --out build/signoff-release/eepp_eco1
+    signoff run signoff/eepp_full.toml --release --out build/signoff-release/eepp_full
     signoff run signoff/eepp_compact.toml --release --out build/signoff-release/eepp_compact
 
+Releases 1.0 and 1.1 are not built by `make signoff`. Their sign-off
+configurations (`signoff/eepp.toml`, `signoff/eepp_eco1.toml`), the counter
+ECO's scripts (`mk/eco.mk`, `flow/scripts/eco_*.tcl`, `scripts/eco_*.py`)
+and its patch stay in the tree, outside `make signoff` and CI. `make
+signoff` at commit `f41b0f0` builds and signs off both (run r18), and
+`make gds`, `make views` and `make eco1-gds` still build them here.
+
 The own checks are these targets, each with a deliberate fault beside it
-(`*-fault` targets and the `[[fault]]` entries of `signoff/eepp.toml`).
-The derivative's are the same targets with the prefix `compact-` (for
-example `make compact-check-final`), on its own databases.
+(`*-fault` targets and the `[[fault]]` entries of the sign-off
+configurations). Without a prefix they read release 1.0's databases. The
+checks of the two layouts of the repaired copy are the same targets with
+the prefix `full-` or `compact-` (for example `make full-check-final`),
+on their own databases.
 
 | Target                 | Check                                                                                                                                                                                 |
 |------------------------|---------------------------------------------------------------------------------------------------------------------------------------------------------------------------------------|
@@ -196,18 +203,19 @@ example `make compact-check-final`), on its own databases.
 | `make check-final`     | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics                                                                                     |
 | `make scan-sim`        | shift through all nine chains of the final netlist                                                                                                                                    |
 | `make reset-xcheck`    | four-state reset simulation in Icarus (review finding R7)                                                                                                                             |
-| `make bench-run`       | one bench run in Verilator with assertions on (`BENCH_ROOT=build/eco1/src` for the patched copy), whose faults fail `coefficients_settled` and, on the patched copy, `access_settled` |
+| `make bench-run`       | one bench run in Verilator with assertions on (`BENCH_ROOT=build/repair/src` for the repaired copy), whose faults fail `coefficients_settled` and, on the copy, `access_settled` |
 | `make prove`           | k-induction proofs of `coefficients_settled` and `access_settled`, and their faults (`make prove-fault`)                                                                              |
 | `make pair-timing`     | two abutted copies, committed timing models and early views against flat netlists                                                                                                     |
 
 Other targets are `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`,
-`eco`, `final`, `gds`, `views`, `views-commit`, `eco-source`, `eco-synth`,
-`eco1`, `eco1-gds`, `eco1-image`, `bench`, `model`, `vectors`, `clean`, and
-for the derivative `compact-place`, `compact-grt`, `compact-congestion`,
-`compact-gds`, `compact-views` and `compact-views-commit`. A
-stage runs again only when the content of its inputs changes, so a fresh
-checkout reuses a build folder whose stages match it. `THREADS` (default 8)
-sets the threads of every layout stage, and runs repeat exactly at a fixed
-count. CI builds only the macro's placement, which already takes most of
-its 25 minutes. The derivative's placement took another 20 minutes beside
-other runs (run r21), so it is left out of CI.
+`eco`, `final`, `gds`, `views`, `views-commit`, `repair-source`,
+`repair-synth`, `repair-bench`, `eco-source`, `eco-synth`, `eco1`,
+`eco1-gds`, `eco1-image`, `bench`, `model`, `vectors`, `clean`, and for
+each layout of the repaired copy `full-` or `compact-` with `floorplan`,
+`place`, `cts`, `grt`, `congestion`, `route`, `gds`, `views` and
+`views-commit`. A stage runs again only when the content of its inputs
+changes, so a fresh checkout reuses a build folder whose stages match it.
+`THREADS` (default 8) sets the threads of every layout stage, and runs
+repeat exactly at a fixed count. CI builds only release 1.0's placement,
+which already takes most of its 25 minutes, so the placements of the two
+layouts of the repaired copy are left out of CI.
