@@ -17,20 +17,20 @@ eepp,timed_endpoints,55520
 eepp,wire_length_um,501869
 eepp_compact,bench_block_latency_cycles,23
 eepp_compact,bench_positions_per_cycle,4
-eepp_compact,cell_area_um2,13126.7
+eepp_compact,cell_area_um2,13156.4
 eepp_compact,core_area_um2,20555.6
 eepp_compact,die_area_um2,21192.6
-eepp_compact,excepted_endpoints,34756
+eepp_compact,excepted_endpoints,34782
 eepp_compact,exceptions,12
-eepp_compact,hold_slack_ns,0.002656
+eepp_compact,hold_slack_ns,0.004243
 eepp_compact,max_delays_ns,10.889
 eepp_compact,multicycles,3
 eepp_compact,period_ns,0.889
-eepp_compact,power_mw,57.8044
-eepp_compact,setup_slack_ns,0.011434
-eepp_compact,synth_cells,91378
-eepp_compact,timed_endpoints,55520
-eepp_compact,wire_length_um,487489
+eepp_compact,power_mw,57.7494
+eepp_compact,setup_slack_ns,0.009821
+eepp_compact,synth_cells,91838
+eepp_compact,timed_endpoints,55550
+eepp_compact,wire_length_um,490022
 eepp_eco1,bench_block_latency_cycles,23
 eepp_eco1,bench_positions_per_cycle,4
 eepp_eco1,cell_area_um2,13170.1
@@ -47,3 +47,19 @@ eepp_eco1,setup_slack_ns,0.007391
 eepp_eco1,synth_cells,91378
 eepp_eco1,timed_endpoints,55520
 eepp_eco1,wire_length_um,520622
+eepp_full,bench_block_latency_cycles,23
+eepp_full,bench_positions_per_cycle,4
+eepp_full,cell_area_um2,13170.8
+eepp_full,core_area_um2,23024.5
+eepp_full,die_area_um2,23698.4
+eepp_full,excepted_endpoints,34782
+eepp_full,exceptions,12
+eepp_full,hold_slack_ns,0.003506
+eepp_full,max_delays_ns,10.889
+eepp_full,multicycles,3
+eepp_full,period_ns,0.889
+eepp_full,power_mw,57.8989
+eepp_full,setup_slack_ns,0.002486
+eepp_full,synth_cells,91838
+eepp_full,timed_endpoints,55550
+eepp_full,wire_length_um,505533
