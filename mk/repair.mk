@@ -43,10 +43,12 @@ repair_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 repair-synth: $(repair_out)/1_synth.v
 
+# Both layouts' makes check this hash at once, so each writes a file of its
+# own before comparing.
 $(repair_out)/synth.hash: $(repair_src)/design.json eco/config.mk flow/config.mk FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(repair_src)/rtl/*.sv eco/config.mk flow/config.mk | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(repair_src)/rtl/*.sv eco/config.mk flow/config.mk | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(repair_out)/1_synth.v: $(repair_out)/synth.hash
 	rm -f $(repair_out)/1_1_yosys_canonicalize.rtlil $(repair_out)/1_2_yosys.v
