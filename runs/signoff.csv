@@ -49,17 +49,17 @@ eepp_eco1,timed_endpoints,55520
 eepp_eco1,wire_length_um,520622
 eepp_full,bench_block_latency_cycles,23
 eepp_full,bench_positions_per_cycle,4
-eepp_full,cell_area_um2,13170.8
+eepp_full,cell_area_um2,13170.9
 eepp_full,core_area_um2,23024.5
 eepp_full,die_area_um2,23698.4
 eepp_full,excepted_endpoints,34782
 eepp_full,exceptions,12
-eepp_full,hold_slack_ns,0.003506
+eepp_full,hold_slack_ns,0.005015
 eepp_full,max_delays_ns,10.889
 eepp_full,multicycles,3
 eepp_full,period_ns,0.889
-eepp_full,power_mw,57.8989
-eepp_full,setup_slack_ns,0.002486
+eepp_full,power_mw,57.9016
+eepp_full,setup_slack_ns,0.012044
 eepp_full,synth_cells,91838
 eepp_full,timed_endpoints,55550
-eepp_full,wire_length_um,505533
+eepp_full,wire_length_um,505584
