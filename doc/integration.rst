@@ -8,7 +8,10 @@ EEPP post-processor: integration notes
 =======================================
 
 These notes describe release 1.0 of the macro, commit ``b3730ab``, which
-run r16 signed off, and section 7 the compact derivative of release 1.2. Every figure of run r15 given here was measured again
+run r16 signed off, and sections 7 and 8 the two designs of release 1.2,
+which repair the handshake of a core reset: the compact derivative and
+``eepp_full``, the macro on release 1.0's outline. Every figure of run r15
+given here was measured again
 in run r16 and is unchanged. Section 3.1 describes the counter change of
 release 1.1, which is made as an ECO of release 1.0. Release 1.1 is
 commit ``f41b0f0``: run r18, its release run, built release 1.0 and the
@@ -300,12 +303,13 @@ the built tree of this database and are not the SoC's budgets.
 =====================
 
 Release 1.2 adds ``eepp_compact``, a copy of the macro on a smaller die
-with the function of release 1.1 (specification, section 15). It has the
+with the function of the repaired copy (specification, sections 15 and
+16). It has the
 same ports, clocks, port budgets, resets, scan chains, software sequence
 and cell name ``eepp`` as the macro, so an SoC uses one or the other and
 never both: two different layouts under one cell name cannot be merged
-into one GDS. This section gives what differs, from run r22, which signed
-off a development build. Its views are in ``views/compact/``.
+into one GDS. This section gives what differs, from run r26, the release
+run of release 1.2. Its views are in ``views/compact/``.
 
 The outline is 177.984 by 119.070 um (21,192.6 um2, 10.6% less than the
 macro's 23,698.4 um2), again 1.5 times as wide as it is tall and on the
@@ -330,24 +334,47 @@ of the core chains again lie below the eighths of the width, and
 give every offset.
 
 The supply pins are again the M9 straps, 32 of VDD and 33 of VSS. The
-table gives the power figures of run r22 beside the macro's (release 1.1,
-run r18).
+table gives the power figures of run r26 beside those of ``eepp_full``
+(section 8).
 
 ==============================  =============================  ==============================
-Figure                          Macro (r18)                    Derivative (r22)
+Figure                          eepp_full (r26)                Derivative (r26)
 ==============================  =============================  ==============================
 static IR drop, VDD             0.81%                          0.77%
 static IR drop, VSS             0.89%                          0.86%
-power, workload                 57.8 mW                        57.8 mW
+power, workload                 57.9 mW                        57.7 mW
 ==============================  =============================  ==============================
 
 The timing models, early views and SDC views in ``views/compact/`` are
-written in the same way as the macro's (section 6), from the patched
+written in the same way as the macro's (section 6), from the repaired
 copy's constraints. Their arcs differ from the macro's because the tree
 and the wires differ. At SS the derivative's clock reaches its registers
-from 225.5 to 280.9 ps midway between early and late, with an insertion
-delay of 303.3 ps and a skew of 55.4 ps against the macro's 316.7 and
-57.0 ps (release 1.1, run r18), and its feed registers lie within a
-window of 18.9 ps against 15.5 ps. In run r22 the pair of abutted derivative copies met
-setup and hold at every corner, with the models within 2.3 ps of flat
-timing.
+from 221.7 to 274.7 ps, with an insertion delay of 299.1 ps and a skew of
+52.9 ps, and its feed registers lie within a window of 11.3 ps. In run r26 the pair of abutted
+derivative copies met setup and hold at every corner, with the models
+within 4.6 ps of flat timing.
+
+8. Release 1.2 on the macro's outline
+=====================================
+
+``eepp_full`` is the repaired copy laid out on release 1.0's outline, with
+its settings and pin rules, so its LEF and pin order equal release 1.0's
+and it replaces release 1.0 or 1.1 in the same place. Its views are in
+``views/full/``. For software it differs from release 1.1 only in the
+handshake of a core reset (specification, section 3.1): a transfer during
+which the core is reset ends with PSLVERR unless its acknowledge was seen
+first, no write is made after the reset, and an access whose setup phase
+starts within 7 ``clk`` and 7 ``apb_clk`` cycles after ``rst_n`` rises may
+end with PSLVERR. The table gives the clock figures of run r26 in ps.
+
+============================================  ======  ======  ======
+Figure                                        SS      TT      FF
+============================================  ======  ======  ======
+``clk``, latest arrival (limit 350)           328.0   263.2   230.6
+``clk``, skew (limit 80)                      78.6    63.7    56.7
+port-register window (limit 40)               13.8    11.5    10.8
+============================================  ======  ======  ======
+
+In run r26 the pair of abutted copies of ``eepp_full`` met setup and
+hold at every corner, with the models within 3.8 ps of flat timing
+(largest at SS, +3.8 ps setup and −3.2 ps hold).

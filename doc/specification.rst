@@ -1351,7 +1351,9 @@ final utilization       release: run r18; derivative: predicted     60.3%       
 The released figures are those of the netlist of the frozen RTL (run r15),
 and the derivative's those of the patched copy's synthesis (run r18). The
 final database of run r22 ended at 67.3%, 0.8 points below the
-prediction.
+prediction. From release 1.2 the derivative lays out the repaired copy
+(section 16), whose 11,973.4 um2 of synthesized cells start at 61.4% on
+the same outline, and its final database in run r26 ends at 67.5%.
 
 15.2 Macros and pins
 --------------------
@@ -1523,7 +1525,12 @@ stage scripts with ``VARIANT=full`` into ``build/full`` at a thread count
 of its own (``FULL_THREADS``, 8), with the repaired copy's constraints and
 ``flow/settings/full.tcl``, which takes the settings of release 1.0
 unchanged. The derivative runs beside it with ``VARIANT=compact``
-(``COMPACT_THREADS``, 7). ``make signoff`` builds and signs off both.
+(``COMPACT_THREADS``, 7). ``make signoff`` builds and signs off both. The
+two repair rounds on the routed database (``flow/scripts/eco.tcl``) pass a
+database on unchanged only when setup, hold and slew are all met. Slew
+joined the test with release 1.2, because the first layout of
+``eepp_full`` met setup and hold after routing with five pins of the LMS
+unit at up to 362 ps against the 320 ps limit at SS (run r26).
 
 Release 1.0 and the counter ECO of release 1.1 are no longer built by
 ``make signoff``. Their RTL, patch, ECO scripts and sign-off

@@ -32,6 +32,7 @@ b59d2f8    11     --          nothing                                      1,391
 fc646ed    11     7           the eight-thread release rebuild (r23)       1,759 s (29 min)   1,605 s      early 154 s         --
 0b1f35c    11     --          not recorded                                 1,344 s (22 min)   --           --                  --
 f3f4e45    11     15          nothing                                      1,307 s (22 min)   1,229 s      prove 76 s          r25
+1d01017    11     4           two sign-off runs and make signoff (r26)     1,845 s (31 min)   1,630 s      bench 741 s         r26
 =========  =====  ==========  ===========================================  =================  ===========  ==================  ======
 
 The runs up to ``11f7c08`` had 9 steps. ``b3730ab`` and ``97acff2`` had
@@ -46,7 +47,11 @@ on a clean clone with ``CI_THREADS=7`` beside run r23, so its time is
 not that of an idle machine. The time of ``0b1f35c`` is the one that the
 CI service reported on landing. The run on ``f3f4e45`` ran ``.ci/run`` on
 a clean clone with an empty HOME on the idle machine after run r25, with
-``CI_THREADS`` unset (15 cores).
+``CI_THREADS`` unset (15 cores). The run on ``1d01017``, the first with
+the repaired copy's bench (``repair-bench`` in place of ``eco-bench``),
+ran ``.ci/run`` on a clean clone with ``CI_THREADS=4`` on a new machine
+of 15 cores, beside the two ``--release`` runs and the ``make signoff``
+of run r26, so its time is not that of an idle machine.
 
 The rows up to ``8cd30d4`` ran on the machine used before run r18. Those
 of ``f41b0f0`` and ``e201484`` ran on the machine of runs r18 and r19,

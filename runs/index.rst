@@ -40,6 +40,7 @@ r22    6           GDS         11.4      0.0         2.7       0         0      
 r23    6           GDS, ECO    7.4       0.0         3.1       0         0      13,170.1    shared scripts: releases rebuilt equal
 r24    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact rebuilt equal from a clean clone
 r25    6           GDS, ECO    11.4      0.0         2.7       0         0      13,126.7    three designs: out of memory; resumed, all pass
+r26    6           GDS         12.0      0.0         5.0       0         0      13,170.8    reset notice: eepp_full and compact pass
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -101,6 +102,7 @@ Records:
 - ``r23_release_rebuild.rst``
 - ``r24_compact_rebuild.rst``
 - ``r25_release12.rst``
+- ``r26_release12.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.
