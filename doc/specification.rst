@@ -152,7 +152,8 @@ sees the notice, it ends the access in flight with PSLVERR, answers every
 new access at once with PSLVERR and acknowledges the notice. The notice
 falls at the first edge after the reset at which the core sees the
 acknowledge. The core's ``ready`` flag is cleared by the reset and set
-again only when the core sees the acknowledge low and the request low, and
+again only when the notice has fallen and the core sees the acknowledge
+low and the request low, and
 the APB side starts no request while it sees the flag low or the notice
 high. A request from before the reset is therefore never performed after
 it, and an access never waits for ever. After its reset the core also

@@ -202,7 +202,14 @@ build's. ``4_cts``, ``5_grt`` and ``5_route`` differ from it in 55 bytes
 of 51.6 MB (``4_cts``), while the logs of the three stages report the
 same figures line for line. The cause was not found. ``make
 compact-gds`` was started again in the clone at about 21:05 to finish the
-layout, and its result was @@COMPACTCLEAN@@.
+layout. It passed in 1,332 s, both rounds ended with setup +9.8 ps, hold
++4.2 ps and no slew violation as in the development build, and its final
+netlist and routed picture equal the development build's, while
+``6_final.odb`` differs in 99 bytes of 193 MB. On that database, after
+``make compact-views`` (the clone stayed clean), ``signoff run
+signoff/eepp_compact.toml --release`` gave ``SIGNOFF PASS eepp_compact:
+31 passed; not applicable: frozen, antenna, levels``. The compact own
+checks were not run again on it.
 
 So ``make signoff`` did not run to its end in one go, and its wall time is
 not measured. The lesson of run r25 holds: nothing may run beside it.

@@ -92,8 +92,10 @@ passed` and `SIGNOFF PASS eepp_compact: 31 passed` on the development
 build. A `make signoff` from a clean clone rebuilt `eepp_full` equal to
 it in every database, and its sign-off run there gave `SIGNOFF PASS
 eepp_full: 31 passed` with all ten own checks passed. The compact
-layout's own checks passed on the development build, and its layout in
-the clean clone was stopped once when the machine ran out of memory. The
+layout's own checks passed on the development build. Its layout in the
+clean clone was stopped once when the machine ran out of memory, and
+finished by `make compact-gds` in the same folder, and `--release` gave
+`SIGNOFF PASS eepp_compact: 31 passed` there too. The
 integration notes say what changed for software. No item stands in
 `signoff/pending`.
 
