@@ -36,9 +36,10 @@ A transfer completes with PSLVERR and has no effect in these cases:
 - a configuration write while ENABLE is set or STATUS.BUSY is set;
 - the core is seen in reset by the APB side when the transfer starts.
 
-A transfer during which the core is reset ends with PSLVERR. A table write
-may have been made before the reset, and no write is made after it
-(section 3.1 of the specification, from release 1.2).
+A transfer during which the core is reset ends with PSLVERR, unless the
+APB side saw the core's acknowledge first. A table write may have been made
+before the reset, and no write is made after it (section 3.1 of the
+specification, from release 1.2).
 
 Bits of a register that are not listed read as 0 and are ignored on write.
 

@@ -167,7 +167,8 @@ ones complete normally. For a reset of more than 3 ``apb_clk`` and 4
 because the notice has been acknowledged before the reset ends. If
 ``apb_clk`` is stopped during a core reset, the APB side sees the notice
 at its second edge after it runs again, and an access whose setup phase
-starts before its seventh edge may end with PSLVERR.
+starts within 7 ``clk`` cycles and 7 ``apb_clk`` cycles after that first
+edge may end with PSLVERR.
 
 The notice is part of release 1.2 (section 16). In releases 1.0 and 1.1
 the core set its ``ready`` flag again as soon as it saw the request low,
