@@ -119,8 +119,9 @@ Known weaknesses:
   phases were tried once outside it, in run r26). A second core reset
   during the notice handshake, and an APB reset during it, were not
   simulated.
-- The window after a core reset with `apb_clk` stopped (section 3.1) is
-  derived from the RTL and was not simulated.
+- The window after a core reset with `apb_clk` stopped (section 3.1)
+  rests on the synchronizer depths of the RTL and is not simulated by the
+  bench.
 - The older `reset_access` check that an OKAY is served before the reset
   uses a bound of 3 `clk` and 5 `apb_clk` periods after `rst_n` falls,
   looser than the exact bound, and its resets are released on an
