@@ -41,6 +41,7 @@ r23    6           GDS, ECO    7.4       0.0         3.1       0         0      
 r24    6           GDS         11.4      0.0         2.7       0         0      13,126.7    compact rebuilt equal from a clean clone
 r25    6           GDS, ECO    11.4      0.0         2.7       0         0      13,126.7    three designs: out of memory; resumed, all pass
 r26    6           GDS         12.0      0.0         5.0       0         0      13,170.8    reset notice: eepp_full and compact pass
+r27    6           GDS         12.0      0.0         5.0       0         0      13,170.8    make signoff in one go: 27 steps, 2 h 5 min
 =====  ==========  ==========  ========  ==========  ========  ========  =====  ==========  ======================================
 
 Overflow needs global routing and DRC counts need detailed routing. The
@@ -74,7 +75,10 @@ run r22's build. Row r25 built all three designs from a clean clone for
 release 1.2; the machine ran out of memory twice, and the build was
 completed by a third ``make signoff`` after the sign-off runs were made
 to take turns. Its row gives the derivative's figures, and its databases
-equal those of runs r18 and r22.
+equal those of runs r18 and r22. Row r26 gives ``eepp_full``'s figures in
+release 1.2. Row r27 ran ``make signoff`` for release 1.2 in one go from a
+clean clone; its ``eepp_full`` databases equal run r26's, whose figures it
+repeats.
 
 Records:
 
@@ -103,6 +107,7 @@ Records:
 - ``r24_compact_rebuild.rst``
 - ``r25_release12.rst``
 - ``r26_release12.rst``
+- ``r27_clean_signoff.rst``
 
 The wall time of ``.ci/run`` by commit is kept apart from the runs above,
 in ``ci_times.rst``.

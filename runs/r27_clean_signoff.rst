@@ -1,0 +1,147 @@
+..
+   ===========================================================================
+   r27_clean_signoff.rst : make signoff in one go from an empty folder
+   ===========================================================================
+
+==========================================================
+Run r27: make signoff from an empty folder, and clock skew
+==========================================================
+
+Run r27 runs ``make signoff`` once, to its end, in a clean clone with an
+empty build folder, with nothing else heavy on the machine, to measure its
+wall time and memory, and compares what it built with the development
+build of run r26. It then reads which registers set the skew of
+``eepp_full`` at SS.
+
+The clone was made at ``fe74e80``. The commits after ``1d01017`` (release
+1.2) change documents only, so every input of synthesis, layout, views and
+sign-off equals release 1.2's.
+
+make signoff
+============
+
+``make signoff`` ran from 23:15:29 to 01:40:23 and passed all 27 steps in
+7,494 s (2 h 5 min). Beside it ran only a memory sampler (``free`` every
+20 s) and, at about 01:09, a hash comparison of the files already built.
+The two layouts ran side by side at ``FULL_THREADS=8`` and
+``COMPACT_THREADS=7``, after one synthesis of the repaired copy.
+
+==============================  ========  ==============================  ========
+Step                            Time (s)  Step                            Time (s)
+==============================  ========  ==============================  ========
+repair-synth                    214       full-gds                        5,246
+compact-gds                     4,423     full-views                      298
+compact-views                   326       full-check-floorplan            28
+compact-check-floorplan         27        full-check-floorplan-fault      31
+compact-check-floorplan-fault   34        full-check-final                196
+compact-check-final             220       full-check-final-fault          191
+compact-check-final-fault       197       full-scan-sim                   85
+compact-scan-sim                74        full-scan-sim-fault             99
+compact-scan-sim-fault          78        full-reset-xcheck               0
+compact-reset-xcheck            1         full-pair-timing                260
+compact-pair-timing             238       full-pair-timing-fault          168
+compact-pair-timing-fault       161       full-prove                      74
+compact-prove                   73        full-signoff                    1,736
+compact-signoff                 1,237
+==============================  ========  ==============================  ========
+
+The sign-off steps printed ``SIGNOFF PASS eepp_compact: 31 passed; not
+applicable: frozen, antenna, levels`` and ``SIGNOFF PASS eepp_full: 31
+passed; not applicable: frozen, antenna, levels``. Their ``rebuilt``
+checks (10 of 10 each) found the committed views equal to the ones built
+here, and their ``record`` checks (18 of 18 each) found the figures equal
+to ``runs/signoff.csv``.
+
+The most memory in use that the sampler saw was 38.1 GB of 47 GB, about
+85 minutes in, while the full layout's router ran beside the compact
+layout's later steps. Peaks between two samples are not seen.
+
+After it, ``signoff run signoff/eepp_full.toml --release`` and the same
+for ``eepp_compact`` ran side by side on this build, each with its own
+``--out``: ``SIGNOFF PASS eepp_full: 31 passed`` and ``SIGNOFF PASS
+eepp_compact: 31 passed``, both with ``not applicable: frozen, antenna,
+levels``, in about 25 minutes.
+
+Equality with the development build
+===================================
+
+Files compared by SHA-256 with the development build of run r26:
+
+- ``eepp_full``: ``3_place``, ``4_cts``, ``5_route`` and ``6_final``
+  databases, ``6_final.v`` and the routed picture are equal.
+  ``1_synth.v`` differs only in the ``src`` attributes, which name the
+  path of the build folder.
+- ``eepp_compact``: ``3_place.odb``, ``6_final.v`` and the routed picture
+  are equal. ``4_cts.odb``, ``5_route.odb`` and ``6_final.odb`` differ in
+  55, 91 and 99 bytes, as in run r26's clean clone. DEF written from each
+  of the two ``4_cts`` databases, and from each of the two ``6_final``
+  ones, is equal byte for byte, and their libraries list the same masters
+  in the same order. The differing bytes are small integers, permuted among
+  the values 153 to 155 in a few records. Which table of the database they
+  index was not found. The placement, wiring and netlist are the same.
+- GDS, both layouts: the records differ only in the date stamps of the
+  library and of the structures (1 and 179 records of 15.1 million for
+  ``eepp_full``, 1 and 182 of 14.6 million for ``eepp_compact``).
+
+Clock skew of eepp_full at SS
+=============================
+
+``scripts/clock_skew_report.tcl`` loads one corner and lists each
+register's midway arrival, the measure of the skew check in
+``scripts/check_final.tcl``. It ran on the development build's databases
+of ``eepp_full`` at SS, each with the parasitics extracted beside it, and
+on ``4_cts`` with placement parasitics (``SKEW_PARASITICS=placement``):
+
+===========  ============  =========  =======================================
+Database     Arrivals (ps) Skew (ps)  Registers within 5 ps of the latest
+===========  ============  =========  =======================================
+``4_cts``    226.0–284.7   58.7       314, in 22 LMS entries (not entry 14)
+``5_route``  225.8–303.9   78.2       40, all in LMS entry 14
+``5_eco``    225.6–304.2   78.6       29, all in LMS entry 14
+``6_final``  225.6–304.2   78.6       29, all in LMS entry 14
+===========  ============  =========  =======================================
+
+The ``6_final`` figure equals the skew check's. The arrivals by the first
+part of the register's name, at ``4_cts`` and ``6_final``:
+
+=====================  ======  ===========  ===========
+Registers              Count   4_cts (ps)   6_final (ps)
+=====================  ======  ===========  ===========
+``pattern_fetch``      208     226.0–278.2  225.6–275.0
+``lms``                4,411   246.7–284.7  247.5–304.2
+``correlator_bank``    3,452   247.3–279.1  247.6–277.9
+``backend``            1,350   245.5–274.9  241.8–275.5
+``whiten``             680     244.7–275.2  244.2–275.4
+=====================  ======  ===========  ===========
+
+- The early end is the lane tables' read captures of lanes 0, 1 and 2
+  (46 registers each, all 138 within 5 ps of the earliest in every
+  database). The tree stage moves their clock gates up by two delay
+  buffers on purpose (specification, section 13.5, change 5). Lane 3's
+  gate moved up by one only, since the balance pass had already bypassed
+  one of its delay buffers (the tree stage's log), and its registers sit
+  later. Routing does not move the early end.
+- The late end is the registers behind the clock gate of LMS entry 14.
+  Above the gate are two of the tree builder's delay buffers, and below
+  it three buffer levels, since its registers lie between x = 2 and 58 um
+  and y = 3 and 51 um. The latest, ``lms/g_entry[14].value[69]``, arrives
+  at 280.4 ps early and 328.0 ps late at SS, and it also gives the
+  insertion delay at SS (328.0 ps). Its two lower buffer stages take
+  37.5 and 28.2 ps on the early path.
+- Entry 14 becomes the late end at first routing (``5_route``), not in the
+  routed-database rounds. Why its subtree slows more than the other
+  entries' once routed (the tree is sized for M5 wires, and which layers
+  its nets took was not read) was not found.
+
+The 38.4 ps that run r26 quoted for the tree stage is the clock balance
+pass's own spread of late arrivals, read before the capture gates are
+moved and before repair. The skew check's measure on ``4_cts`` is
+58.7 ps. Moving the capture gates up by one delay buffer, or splitting
+LMS entry 14's subtree, would lower the skew, at a cost in setup on the
+whitening products or in clock buffers. Neither was tried, since both
+layouts meet the limit and release 1.2 is signed off.
+
+CI
+==
+
+``.ci/run`` was not run by hand in this run.

@@ -89,13 +89,14 @@ synthesis twice:
 
 In run r26 `signoff run --release` gave `SIGNOFF PASS eepp_full: 31
 passed` and `SIGNOFF PASS eepp_compact: 31 passed` on the development
-build. A `make signoff` from a clean clone rebuilt `eepp_full` equal to
-it in every database, and its sign-off run there gave `SIGNOFF PASS
-eepp_full: 31 passed` with all ten own checks passed. The compact
-layout's own checks passed on the development build. Its layout in the
-clean clone was stopped once when the machine ran out of memory, and
-finished by `make compact-gds` in the same folder, and `--release` gave
-`SIGNOFF PASS eepp_compact: 31 passed` there too. The
+build. In run r27 one `make signoff` from a clean clone with an empty
+build folder passed all 27 steps in 2 h 5 min, both sign-off runs and the
+ten own checks of each layout among them, and `--release` then gave
+`SIGNOFF PASS eepp_full: 31 passed` and `SIGNOFF PASS eepp_compact: 31
+passed` on that build. Its `eepp_full` databases equal the development
+build's byte for byte. The compact databases from the tree stage on
+differ from them in 55 to 99 bytes, while the DEF written from each is
+equal, and so are the final netlists and pictures. The
 integration notes say what changed for software. No item stands in
 `signoff/pending`.
 
@@ -127,9 +128,15 @@ Known weaknesses:
   looser than the exact bound, and its resets are released on an
   `apb_clk` edge, so on the unrepaired copy only the new sweep fails.
 - The clock balance pass does not always converge, because a bypass slows
-  the siblings on the net above it (section 13.5). On `eepp_full` the skew at SS is 78.6 ps against the 80 ps limit (run
-  r26), against 38.4 ps at the clock tree stage, and which registers
-  arrive early on the routed database was not looked into.
+  the siblings on the net above it (section 13.5).
+- On `eepp_full` the skew at SS is 78.6 ps against the 80 ps limit (run
+  r26), and 58.7 ps at the tree stage. The early end is the lane tables'
+  read captures, which the tree stage clocks early on purpose. The late
+  end is the registers of LMS entry 14, whose gated subtree slows by more
+  than the others' at first routing, for a reason not found (run r27).
+- The compact layout's databases from the tree stage on are not
+  reproduced byte for byte (55 to 99 bytes differ), although the DEF
+  written from them is; the cause was not found (run r27).
 - The register files have a typical timing view only, so every path that
   touches them is an estimate at SS and FF (section 10).
 - Static IR drop is computed with ideal supplies at the M9 pin shapes
@@ -153,9 +160,9 @@ Known weaknesses:
   the worst point of both designs is a register file pin. How much of the
   derivative's lower figure comes from the M8 straps' place relative to
   the register files was not isolated by a run.
-- `make signoff` has not run to its end in one go from an empty folder
-  with the two layouts of release 1.2, so its wall time and memory peak
-  are not measured (run r26). Nothing else should run beside it.
+- The memory peak of `make signoff` (38.1 GB of 47 GB in run r27) was
+  sampled every 20 s, so a shorter peak may be higher. Nothing else
+  should run beside it.
 - In release 1.1 the margins on release nets beside the ECO's new wires
   are small: hold at FF is +3.1 ps on an LMS path and the worst slew at SS
   is 318 ps against 320 ps on an LMS scan input (run r18).
@@ -197,11 +204,10 @@ run`, whose record check compares the figures with `runs/signoff.csv`,
 and the own checks on both, and writes each step's verdict to
 `build/signoff-steps.txt`. It fails when any step fails. The two sign-off
 runs take turns on a lock (`build/signoff.lock`), since two of them beside
-a detailed router used all of the machine's 48 GB in run r25.
-With both layouts it has not yet run to its end in one go: in run r26
-the kernel killed the compact layout's router in a clean clone while
-sign-off runs started by hand ran beside it, so its wall time is not
-measured. The release bars are then checked on the same build with
+a detailed router used all of the machine's 48 GB in run r25. From an
+empty build folder it took 2 h 5 min on the build machine's 15 cores in
+run r27, with up to 38.1 GB in use. The release bars are then checked on
+the same build with
 
     signoff run signoff/eepp_full.toml --release --out build/signoff-release/eepp_full
     signoff run signoff/eepp_compact.toml --release --out build/signoff-release/eepp_compact
