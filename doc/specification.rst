@@ -1513,6 +1513,18 @@ errors, and on the repaired copy it passes. The fault
 ``tests/faults/core_reset_unnoticed.patch`` restores the ready rule of
 release 1.1 in the repaired copy, and the bench must fail on it.
 
+The window after a core reset with ``apb_clk`` stopped is simulated outside
+the bench, by ``make reset-stop`` (``tb/eepp_reset_stop_tb.sv``, Icarus)
+on the repaired copy's RTL. With the core idle, ``apb_clk`` is stopped low,
+``rst_n`` is low for three ``clk`` cycles, and ``apb_clk`` runs again 20.3
+to 150.9 ns later, for nine clock pairs from ``clk`` 0.889 ns with
+``apb_clk`` 4 ns to ``clk`` 8.9 ns with ``apb_clk`` 4.3 or 7.8 ns. ID reads
+follow back to back from the first edge. The run fails if the read set up
+at the first edge completes with OKAY, or a read set up later than 7
+``clk`` and 7 ``apb_clk`` cycles after the first edge ends with PSLVERR.
+The fault ``tests/faults/core_notice_unacknowledged.patch`` lets the notice
+fall without the acknowledge, and the run must fail on it.
+
 The copy is synthesized with the release settings, as in section 14.1.
 
 16.2 Layout

@@ -82,3 +82,28 @@ bench-run:
 	  echo "FAIL  bench-run  test $(BENCH_TEST) (exit code $$status)"; exit 1; \
 	fi; \
 	echo "PASS  bench-run  test $(BENCH_TEST)"
+
+# ============================================================================
+# Core reset while apb_clk is stopped, on the repaired copy
+# ============================================================================
+
+# The window of specification section 3.1 after a core reset with apb_clk
+# stopped, swept over clock pairs and restart times in Icarus
+# (tb/eepp_reset_stop_tb.sv, scripts/reset_stop.sh). The fault lets the
+# reset notice fall without the APB side's acknowledge, and the run must
+# then fail on it.
+.PHONY: reset-stop reset-stop-fault
+
+RESET_STOP_DIR ?= build/reset-stop
+
+reset-stop: repair-source
+	scripts/reset_stop.sh $(repair_src) $(RESET_STOP_DIR)/repair
+
+reset-stop-fault: repair-source
+	rm -rf $(RESET_STOP_DIR)/fault && mkdir -p $(RESET_STOP_DIR)/fault
+	cp -r $(repair_src) $(RESET_STOP_DIR)/fault/src
+	patch -d $(RESET_STOP_DIR)/fault/src -p4 --no-backup-if-mismatch -s < tests/faults/core_notice_unacknowledged.patch
+	! scripts/reset_stop.sh $(RESET_STOP_DIR)/fault/src $(RESET_STOP_DIR)/fault/run > $(RESET_STOP_DIR)/fault/run.log 2>&1
+	grep "^ERROR" $(RESET_STOP_DIR)/fault/run.log | head -n 5
+	grep -q "the reset notice was not seen" $(RESET_STOP_DIR)/fault/run.log
+	@echo "PASS  reset-stop-fault  the run fails when the notice falls without the acknowledge"

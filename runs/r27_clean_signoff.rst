@@ -11,7 +11,7 @@ Run r27 runs ``make signoff`` once, to its end, in a clean clone with an
 empty build folder, with nothing else heavy on the machine, to measure its
 wall time and memory, and compares what it built with the development
 build of run r26. It then reads which registers set the skew of
-``eepp_full`` at SS.
+``eepp_full`` at SS, and simulates a core reset with ``apb_clk`` stopped.
 
 The clone was made at ``fe74e80``. The commits after ``1d01017`` (release
 1.2) change documents only, so every input of synthesis, layout, views and
@@ -140,6 +140,38 @@ moved and before repair. The skew check's measure on ``4_cts`` is
 LMS entry 14's subtree, would lower the skew, at a cost in setup on the
 whitening products or in clock buffers. Neither was tried, since both
 layouts meet the limit and release 1.2 is signed off.
+
+Core reset with apb_clk stopped
+===============================
+
+``make reset-stop`` (``tb/eepp_reset_stop_tb.sv``) ran on the repaired
+copy's RTL in Icarus in about 2 s and passed all 36 cases (nine clock
+pairs, four restart times). The read set up at the first edge after the
+restart ended with PSLVERR in every case. The latest refused read, by
+clock pair, counted from the first edge:
+
+================  ==============  ===================  ===========
+``clk`` (ns)      ``apb_clk`` (ns)  Last refused setup  Window (ns)
+================  ==============  ===================  ===========
+0.889             4.0             edge 4, 12.0 ns      34.2
+3.0               4.0             edge 7, 24.0 ns      49.0
+4.9               4.3             edge 10, 38.7 ns     64.4
+6.988             4.886           edge 13, 58.6 ns     83.1
+8.658             7.771           edge 10, 69.9 ns     115.0
+8.9               7.8             edge 10, 70.2 ns     116.9
+4.9               7.8             edge 7, 46.8 ns      88.9
+8.9               4.3             edge 16, 64.5 ns     92.4
+0.889             7.8             edge 4, 23.4 ns      60.8
+================  ==============  ===================  ===========
+
+Each figure is the largest over the four restart times; the window is 7
+``clk`` and 7 ``apb_clk`` periods (specification, section 3.1). With the
+fault ``tests/faults/core_notice_unacknowledged.patch`` (``make
+reset-stop-fault``) the run fails in 32 of the 36 cases on the read set
+up at the first edge, which then completes with OKAY. In the other four
+(``clk`` 6.988 ns or slower, restart 20.3 ns after ``rst_n`` rose) the
+core's ready flag is still low at the restart, so that read is refused
+even without the notice.
 
 CI
 ==

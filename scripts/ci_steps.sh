@@ -60,6 +60,7 @@ rtl_steps() {
   step repair-bench make --no-print-directory repair-bench SIGNOFF_JOBS=$bench_jobs
   # After repair-bench, which writes the repaired copy that two proofs read
   step prove        make --no-print-directory -j 3 prove
+  step reset-stop   make --no-print-directory reset-stop reset-stop-fault
 }
 
 echo "threads $threads: bench $bench_jobs, layout $layout_threads, early $early_jobs, scan simulation $scan_jobs"
@@ -79,7 +80,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names=(model vectors bench reset-xcheck repair-bench prove place early check-floorplan check-floorplan-fault scan-sim)
+names=(model vectors bench reset-xcheck repair-bench prove reset-stop place early check-floorplan check-floorplan-fault scan-sim)
 passed=0
 failed=0
 failures=()

@@ -120,9 +120,10 @@ Known weaknesses:
   phases were tried once outside it, in run r26). A second core reset
   during the notice handshake, and an APB reset during it, were not
   simulated.
-- The window after a core reset with `apb_clk` stopped (section 3.1)
-  rests on the synchronizer depths of the RTL and is not simulated by the
-  bench.
+- The window after a core reset with `apb_clk` stopped (section 3.1) is
+  simulated by `make reset-stop` in CI, outside the sign-off bench, on the
+  RTL only and with one read pattern (ID reads back to back from the first
+  edge).
 - The older `reset_access` check that an OKAY is served before the reset
   uses a bound of 3 `clk` and 5 `apb_clk` periods after `rst_n` falls,
   looser than the exact bound, and its resets are released on an
@@ -184,11 +185,12 @@ The test command, which `.ci/run` calls on every landing, is
 
     make ci
 
-It runs `make model`, `vectors`, `bench`, `reset-xcheck`, `repair-bench`
-and `prove` beside the layout build to `build/eepp/3_place.odb`, then the
+It runs `make model`, `vectors`, `bench`, `reset-xcheck`, `repair-bench`,
+`prove` and `reset-stop` with its fault beside the layout build to
+`build/eepp/3_place.odb`, then the
 early sign-off, the floorplan check, its fault and the scan shift on that
 database. `bench` and `reset-xcheck` run on the release 1.0 RTL,
-`repair-bench` runs the bench of the repaired copy, and the placement is
+`repair-bench` and `reset-stop` run on the repaired copy, and the placement is
 release 1.0's, which uses the same stage scripts and settings as
 `eepp_full`. The steps and their times by commit are in the record of the
 [CI times](runs/ci_times.rst).
@@ -235,6 +237,7 @@ on their own databases.
 | `make check-final`     | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics                                                                                     |
 | `make scan-sim`        | shift through all nine chains of the final netlist                                                                                                                                    |
 | `make reset-xcheck`    | four-state reset simulation in Icarus (review finding R7)                                                                                                                             |
+| `make reset-stop`      | core reset with `apb_clk` stopped, on the repaired copy in Icarus: the notice is seen and the refusal window of section 3.1 holds for 9 clock pairs and 4 restart times (`make reset-stop-fault`) |
 | `make bench-run`       | one bench run in Verilator with assertions on (`BENCH_ROOT=build/repair/src` for the repaired copy), whose faults fail `coefficients_settled` and, on the copy, `access_settled` |
 | `make prove`           | k-induction proofs of `coefficients_settled` and `access_settled`, and their faults (`make prove-fault`)                                                                              |
 | `make pair-timing`     | two abutted copies, committed timing models and early views against flat netlists                                                                                                     |
