@@ -1513,17 +1513,31 @@ errors, and on the repaired copy it passes. The fault
 ``tests/faults/core_reset_unnoticed.patch`` restores the ready rule of
 release 1.1 in the repaired copy, and the bench must fail on it.
 
-The window after a core reset with ``apb_clk`` stopped is simulated outside
-the bench, by ``make reset-stop`` (``tb/eepp_reset_stop_tb.sv``, Icarus)
-on the repaired copy's RTL. With the core idle, ``apb_clk`` is stopped low,
-``rst_n`` is low for three ``clk`` cycles, and ``apb_clk`` runs again 20.3
-to 150.9 ns later, for nine clock pairs from ``clk`` 0.889 ns with
-``apb_clk`` 4 ns to ``clk`` 8.9 ns with ``apb_clk`` 4.3 or 7.8 ns. ID reads
-follow back to back from the first edge. The run fails if the read set up
-at the first edge completes with OKAY, or a read set up later than 7
-``clk`` and 7 ``apb_clk`` cycles after the first edge ends with PSLVERR.
-The fault ``tests/faults/core_notice_unacknowledged.patch`` lets the notice
-fall without the acknowledge, and the run must fail on it.
+Three harder cases of the notice are simulated outside the bench, by
+``make reset-handshake`` (``tb/eepp_reset_handshake_tb.sv``, Icarus) on the
+repaired copy's RTL, with the core idle and ID reads issued back to back:
+
+- ``apb_clk`` is stopped low, ``rst_n`` is low for three ``clk`` cycles,
+  and ``apb_clk`` runs again 20.3 to 150.9 ns later, for nine clock pairs
+  from ``clk`` 0.889 ns with ``apb_clk`` 4 ns to ``clk`` 8.9 ns with
+  ``apb_clk`` 4.3 or 7.8 ns. The read set up at the first edge must end
+  with PSLVERR, and no read set up later than 7 ``clk`` and 7 ``apb_clk``
+  cycles after the first edge may.
+- ``rst_n`` is low for three ``clk`` cycles twice, the second time from 3%
+  to 87% of the first window after the first rise, for six of the clock
+  pairs. No read set up later than 7 ``clk`` and 7 ``apb_clk`` cycles
+  after the second rise may end with PSLVERR.
+- ``rst_n`` is low for three ``clk`` cycles, and ``apb_rst_n`` for three
+  cycles of the slower clock at the same times, for the same six pairs.
+  Section 3.2 gives no bound here, so no read set up later than 20 ``clk``
+  and 20 ``apb_clk`` cycles after ``apb_rst_n`` rises may end with
+  PSLVERR.
+
+Every OKAY read must return the ID value. Three faults must fail the run:
+``tests/faults/core_notice_unacknowledged.patch`` lets the notice fall
+without the acknowledge, ``notice_ack_delayed.patch`` acknowledges it 16
+``apb_clk`` cycles late, and ``notice_ack_waits_ready.patch`` acknowledges
+it only while the core is ready, so the handshake never ends.
 
 The copy is synthesized with the release settings, as in section 14.1.
 

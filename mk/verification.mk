@@ -84,26 +84,37 @@ bench-run:
 	echo "PASS  bench-run  test $(BENCH_TEST)"
 
 # ============================================================================
-# Core reset while apb_clk is stopped, on the repaired copy
+# Core reset notice in three harder cases, on the repaired copy
 # ============================================================================
 
-# The window of specification section 3.1 after a core reset with apb_clk
-# stopped, swept over clock pairs and restart times in Icarus
-# (tb/eepp_reset_stop_tb.sv, scripts/reset_stop.sh). The fault lets the
-# reset notice fall without the APB side's acknowledge, and the run must
-# then fail on it.
-.PHONY: reset-stop reset-stop-fault
+# A core reset with apb_clk stopped, a second core reset during the notice
+# handshake, and an APB reset during it, swept over clock pairs and times
+# in Icarus (tb/eepp_reset_handshake_tb.sv, scripts/reset_handshake.sh).
+# Each fault must fail the run with the message named: a notice that falls
+# without the APB side's acknowledge is missed with apb_clk stopped, an
+# acknowledge 16 cycles late stretches the refusal window past its bound,
+# and an acknowledge that waits for the core's ready flag never completes
+# the handshake.
+.PHONY: reset-handshake reset-handshake-fault
 
-RESET_STOP_DIR ?= build/reset-stop
+RESET_HANDSHAKE_DIR ?= build/reset-handshake
 
-reset-stop: repair-source
-	scripts/reset_stop.sh $(repair_src) $(RESET_STOP_DIR)/repair
+reset-handshake: repair-source
+	scripts/reset_handshake.sh $(repair_src) $(RESET_HANDSHAKE_DIR)/repair
 
-reset-stop-fault: repair-source
-	rm -rf $(RESET_STOP_DIR)/fault && mkdir -p $(RESET_STOP_DIR)/fault
-	cp -r $(repair_src) $(RESET_STOP_DIR)/fault/src
-	patch -d $(RESET_STOP_DIR)/fault/src -p4 --no-backup-if-mismatch -s < tests/faults/core_notice_unacknowledged.patch
-	! scripts/reset_stop.sh $(RESET_STOP_DIR)/fault/src $(RESET_STOP_DIR)/fault/run > $(RESET_STOP_DIR)/fault/run.log 2>&1
-	grep "^ERROR" $(RESET_STOP_DIR)/fault/run.log | head -n 5
-	grep -q "the reset notice was not seen" $(RESET_STOP_DIR)/fault/run.log
-	@echo "PASS  reset-stop-fault  the run fails when the notice falls without the acknowledge"
+# $(1): fault name, $(2): patch, $(3): message that the run must print
+define reset_handshake_fault
+	rm -rf $(RESET_HANDSHAKE_DIR)/$(1) && mkdir -p $(RESET_HANDSHAKE_DIR)/$(1)
+	cp -r $(repair_src) $(RESET_HANDSHAKE_DIR)/$(1)/src
+	patch -d $(RESET_HANDSHAKE_DIR)/$(1)/src -p4 --no-backup-if-mismatch -s < $(2)
+	! scripts/reset_handshake.sh $(RESET_HANDSHAKE_DIR)/$(1)/src $(RESET_HANDSHAKE_DIR)/$(1)/run \
+	  > $(RESET_HANDSHAKE_DIR)/$(1)/run.log 2>&1
+	grep "^ERROR" $(RESET_HANDSHAKE_DIR)/$(1)/run.log | head -n 3
+	grep -q "$(3)" $(RESET_HANDSHAKE_DIR)/$(1)/run.log
+endef
+
+reset-handshake-fault: repair-source
+	$(call reset_handshake_fault,notice,tests/faults/core_notice_unacknowledged.patch,the reset notice was not seen)
+	$(call reset_handshake_fault,delayed,tests/faults/notice_ack_delayed.patch,ended with PSLVERR)
+	$(call reset_handshake_fault,waits,tests/faults/notice_ack_waits_ready.patch,no OKAY read in)
+	@echo "PASS  reset-handshake-fault  the three faults fail the run"

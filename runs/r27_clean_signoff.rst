@@ -11,7 +11,8 @@ Run r27 runs ``make signoff`` once, to its end, in a clean clone with an
 empty build folder, with nothing else heavy on the machine, to measure its
 wall time and memory, and compares what it built with the development
 build of run r26. It then reads which registers set the skew of
-``eepp_full`` at SS, and simulates a core reset with ``apb_clk`` stopped.
+``eepp_full`` at SS, and simulates three harder cases of the core reset
+notice.
 
 The clone was made at ``fe74e80``. The commits after ``1d01017`` (release
 1.2) change documents only, so every input of synthesis, layout, views and
@@ -141,41 +142,70 @@ LMS entry 14's subtree, would lower the skew, at a cost in setup on the
 whitening products or in clock buffers. Neither was tried, since both
 layouts meet the limit and release 1.2 is signed off.
 
-Core reset with apb_clk stopped
-===============================
+Core reset notice in three harder cases
+=======================================
 
-``make reset-stop`` (``tb/eepp_reset_stop_tb.sv``) ran on the repaired
-copy's RTL in Icarus in about 2 s and passed all 36 cases (nine clock
-pairs, four restart times). The read set up at the first edge after the
-restart ended with PSLVERR in every case. The latest refused read, by
-clock pair, counted from the first edge:
+``make reset-handshake`` (``tb/eepp_reset_handshake_tb.sv``) ran on the
+repaired copy's RTL in Icarus in under 4 s and passed all 108 cases. In
+each case ID reads are issued back to back, each set up at an
+``apb_clk`` edge (specification, section 16.1):
 
-================  ==============  ===================  ===========
-``clk`` (ns)      ``apb_clk`` (ns)  Last refused setup  Window (ns)
-================  ==============  ===================  ===========
-0.889             4.0             edge 4, 12.0 ns      34.2
-3.0               4.0             edge 7, 24.0 ns      49.0
-4.9               4.3             edge 10, 38.7 ns     64.4
-6.988             4.886           edge 13, 58.6 ns     83.1
-8.658             7.771           edge 10, 69.9 ns     115.0
-8.9               7.8             edge 10, 70.2 ns     116.9
-4.9               7.8             edge 7, 46.8 ns      88.9
-8.9               4.3             edge 16, 64.5 ns     92.4
-0.889             7.8             edge 4, 23.4 ns      60.8
-================  ==============  ===================  ===========
+- stopped: ``apb_clk`` stopped, a core reset of three ``clk`` cycles, and
+  ``apb_clk`` running again 20.3, 41.7, 88.0 or 150.9 ns after ``rst_n``
+  rose; figures count from its first edge, and the window is 7 ``clk``
+  and 7 ``apb_clk`` periods (nine clock pairs, 36 cases);
+- second: a second core reset of three cycles, from 3% to 87% of the first
+  window after the first rise; figures count from the second rise, with
+  the same window (six pairs, 36 cases);
+- apb: an APB reset of three cycles of the slower clock at the same times;
+  figures count from the rise of ``apb_rst_n``, and the bound that the
+  test sets is 20 ``clk`` and 20 ``apb_clk`` periods (six pairs, 36
+  cases).
 
-Each figure is the largest over the four restart times; the window is 7
-``clk`` and 7 ``apb_clk`` periods (specification, section 3.1). With the
-fault ``tests/faults/core_notice_unacknowledged.patch`` (``make
-reset-stop-fault``) the run fails in 32 of the 36 cases on the read set
-up at the first edge, which then completes with OKAY. In the other four
-(``clk`` 6.988 ns or slower, restart 20.3 ns after ``rst_n`` rose) the
-core's ready flag is still low at the restart, so that read is refused
-even without the notice.
+Latest refused setup in ns, the largest over the times of each pair, with
+its window, and "none" where no read set up after the reference was
+refused:
+
+============  ================  ==============  ============  ============
+``clk`` (ns)  ``apb_clk`` (ns)  stopped         second        apb
+============  ================  ==============  ============  ============
+0.889         4.0               12.0 / 34.2     14.0 / 34.2   none / 97.8
+3.0           4.0               24.0 / 49.0     28.9 / 49.0   2.0 / 140.0
+4.9           4.3               38.7 / 64.4     42.9 / 64.4   2.2 / 184.0
+6.988         4.886             58.6 / 83.1     51.2 / 83.1   2.4 / 237.5
+8.658         7.771             69.9 / 115.0    75.3 / 115.0  3.9 / 328.6
+8.9           7.8               70.2 / 116.9    --            --
+4.9           7.8               46.8 / 88.9     --            --
+8.9           4.3               64.5 / 92.4     --            --
+0.889         7.8               23.4 / 60.8     26.9 / 60.8   none / 173.8
+============  ================  ==============  ============  ============
+
+The largest share of its window is 71% (stopped, ``clk`` 6.988 ns,
+``apb_clk`` 4.886 ns, the 13th edge after the restart). The read set up at
+the first edge after the restart ended with PSLVERR in every stopped
+case. In the apb group the handshake mostly ended while the APB reset
+lasted, since that reset clears the acknowledge and the core needs only to
+see it low; the group shows that no stale refusal follows the APB reset,
+not the window of a notice seen after it.
+
+``make reset-handshake-fault`` runs three faults, each of which must fail
+the run with its own message:
+
+- ``core_notice_unacknowledged.patch`` (the notice falls without the
+  acknowledge) fails 32 of the 36 stopped cases on the read set up at the
+  first edge. In the other four (``clk`` 6.988 ns or slower, restart
+  20.3 ns after ``rst_n`` rose) the core's ready flag is still low at the
+  restart, so that read is refused even without the notice;
+- ``notice_ack_delayed.patch`` (acknowledge 16 ``apb_clk`` cycles late)
+  fails 94 of the 108 cases on refusals after the window: all stopped and
+  second cases and 22 of the apb cases;
+- ``notice_ack_waits_ready.patch`` (acknowledge only while the core is
+  ready) fails at once, since no read after power-up ends with OKAY.
 
 CI
 ==
 
 ``.ci/run`` on a clean clone of ``e162958``, with the default threads and
 nothing else running, passed 12 of 12 steps in 1,374 s. Placement took
-1,298 s, and ``reset-stop`` with its fault 2 s.
+1,298 s, and ``reset-stop`` with its fault 2 s (the step that
+``reset-handshake`` replaced in the next commits).

@@ -53,14 +53,14 @@ check() {
 }
 
 rtl_steps() {
-  step model        make --no-print-directory model
-  step vectors      make --no-print-directory vectors
-  step bench        make --no-print-directory bench SIGNOFF_JOBS=$bench_jobs
-  step reset-xcheck make --no-print-directory reset-xcheck
-  step repair-bench make --no-print-directory repair-bench SIGNOFF_JOBS=$bench_jobs
+  step model           make --no-print-directory model
+  step vectors         make --no-print-directory vectors
+  step bench           make --no-print-directory bench SIGNOFF_JOBS=$bench_jobs
+  step reset-xcheck    make --no-print-directory reset-xcheck
+  step repair-bench    make --no-print-directory repair-bench SIGNOFF_JOBS=$bench_jobs
   # After repair-bench, which writes the repaired copy that two proofs read
-  step prove        make --no-print-directory -j 3 prove
-  step reset-stop   make --no-print-directory reset-stop reset-stop-fault
+  step prove           make --no-print-directory -j 3 prove
+  step reset-handshake make --no-print-directory reset-handshake reset-handshake-fault
 }
 
 echo "threads $threads: bench $bench_jobs, layout $layout_threads, early $early_jobs, scan simulation $scan_jobs"
@@ -80,7 +80,7 @@ wait
 # Summary
 # ----------------------------------------------------------------------------
 
-names=(model vectors bench reset-xcheck repair-bench prove reset-stop place early check-floorplan check-floorplan-fault scan-sim)
+names=(model vectors bench reset-xcheck repair-bench prove reset-handshake place early check-floorplan check-floorplan-fault scan-sim)
 passed=0
 failed=0
 failures=()

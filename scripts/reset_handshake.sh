@@ -1,22 +1,22 @@
 #!/usr/bin/env bash
 # ============================================================================
-# reset_stop.sh : core reset while apb_clk is stopped, one source copy
+# reset_handshake.sh : core reset notice in three harder cases, one copy
 # ============================================================================
 #
-# Usage: scripts/reset_stop.sh SOURCE_COPY RUN_FOLDER
-# Builds tb/eepp_reset_stop_tb.sv with the copy's RTL and models in Icarus
-# and runs it. Passes only if the run's last line of its own is RESET STOP
-# PASS and it prints no ERROR line; a missing simulator, a compile error, a time-out or
-# another exit code fails.
+# Usage: scripts/reset_handshake.sh SOURCE_COPY RUN_FOLDER
+# Builds tb/eepp_reset_handshake_tb.sv with the copy's RTL and models in
+# Icarus and runs it. Passes only if the run's last line of its own is
+# RESET HANDSHAKE PASS and it prints no ERROR line; a missing simulator, a
+# compile error, a time-out or another exit code fails.
 set -uo pipefail
 
 source_copy=$1
 run=$2
-timeout_s=${RESET_STOP_TIMEOUT:-300}
-bench=$(dirname "$0")/../tb/eepp_reset_stop_tb.sv
+timeout_s=${RESET_HANDSHAKE_TIMEOUT:-300}
+bench=$(dirname "$0")/../tb/eepp_reset_handshake_tb.sv
 
 fail() {
-  echo "FAIL  reset-stop  $*"
+  echo "FAIL  reset-handshake  $*"
   exit 1
 }
 
@@ -37,7 +37,7 @@ sources+=("$bench")
 
 # Icarus reports every constant select in an always_comb as "sorry" and
 # still builds; the log is printed only on failure.
-if ! iverilog -g2012 -s eepp_reset_stop_tb -o "$run/sim" "${sources[@]}" > "$run/compile.log" 2>&1; then
+if ! iverilog -g2012 -s eepp_reset_handshake_tb -o "$run/sim" "${sources[@]}" > "$run/compile.log" 2>&1; then
   cat "$run/compile.log"
   fail "compile error"
 fi
@@ -49,7 +49,7 @@ cat "$run/sim.log"
 [ $status -eq 0 ] || fail "simulator exit code $status"
 # Icarus prints a line of its own after $finish.
 last=$(grep -v '\$finish called' "$run/sim.log" | tail -n 1)
-if grep -q "^ERROR" "$run/sim.log" || [ "$last" != "RESET STOP PASS" ]; then
-  fail "window after a core reset with apb_clk stopped"
+if grep -q "^ERROR" "$run/sim.log" || [ "$last" != "RESET HANDSHAKE PASS" ]; then
+  fail "core reset notice with apb_clk stopped, a second core reset or an APB reset"
 fi
-echo "PASS  reset-stop  window after a core reset with apb_clk stopped"
+echo "PASS  reset-handshake  core reset notice with apb_clk stopped, a second core reset and an APB reset"

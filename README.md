@@ -117,13 +117,14 @@ Known weaknesses:
 - The bench judges an OKAY completion after a core reset by time, from the
   ports: the bound of section 3.1 rests on the synchronizer depths of the
   RTL, and the sweep runs at one APB phase in the bench (eleven other
-  phases were tried once outside it, in run r26). A second core reset
-  during the notice handshake, and an APB reset during it, were not
-  simulated.
-- The window after a core reset with `apb_clk` stopped (section 3.1) is
-  simulated by `make reset-stop` in CI, outside the sign-off bench, on the
-  RTL only and with one read pattern (ID reads back to back from the first
-  edge).
+  phases were tried once outside it, in run r26).
+- A core reset with `apb_clk` stopped, a second core reset during the
+  notice handshake and an APB reset during it are simulated by `make
+  reset-handshake` in CI, outside the sign-off bench: on the RTL only,
+  with the core idle and ID reads alone, so no write across these resets
+  is checked. Section 3.2 gives no bound for an APB reset during the
+  handshake, so that group checks only that the handshake ends within 20
+  `clk` and 20 `apb_clk` cycles of the APB reset's release (run r27).
 - The older `reset_access` check that an OKAY is served before the reset
   uses a bound of 3 `clk` and 5 `apb_clk` periods after `rst_n` falls,
   looser than the exact bound, and its resets are released on an
@@ -186,11 +187,11 @@ The test command, which `.ci/run` calls on every landing, is
     make ci
 
 It runs `make model`, `vectors`, `bench`, `reset-xcheck`, `repair-bench`,
-`prove` and `reset-stop` with its fault beside the layout build to
+`prove` and `reset-handshake` with its faults beside the layout build to
 `build/eepp/3_place.odb`, then the
 early sign-off, the floorplan check, its fault and the scan shift on that
 database. `bench` and `reset-xcheck` run on the release 1.0 RTL,
-`repair-bench` and `reset-stop` run on the repaired copy, and the placement is
+`repair-bench` and `reset-handshake` run on the repaired copy, and the placement is
 release 1.0's, which uses the same stage scripts and settings as
 `eepp_full`. The steps and their times by commit are in the record of the
 [CI times](runs/ci_times.rst).
@@ -237,7 +238,7 @@ on their own databases.
 | `make check-final`     | insertion delay, skew and port-register window at SS, TT and FF, SLVT share, extracted parasitics                                                                                     |
 | `make scan-sim`        | shift through all nine chains of the final netlist                                                                                                                                    |
 | `make reset-xcheck`    | four-state reset simulation in Icarus (review finding R7)                                                                                                                             |
-| `make reset-stop`      | core reset with `apb_clk` stopped, on the repaired copy in Icarus: the notice is seen and the refusal window of section 3.1 holds for 9 clock pairs and 4 restart times (`make reset-stop-fault`) |
+| `make reset-handshake` | core reset notice on the repaired copy in Icarus, over 108 cases: with `apb_clk` stopped, with a second core reset and with an APB reset during the handshake (`make reset-handshake-fault`, three faults) |
 | `make bench-run`       | one bench run in Verilator with assertions on (`BENCH_ROOT=build/repair/src` for the repaired copy), whose faults fail `coefficients_settled` and, on the copy, `access_settled` |
 | `make prove`           | k-induction proofs of `coefficients_settled` and `access_settled`, and their faults (`make prove-fault`)                                                                              |
 | `make pair-timing`     | two abutted copies, committed timing models and early views against flat netlists                                                                                                     |
