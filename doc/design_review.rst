@@ -63,10 +63,10 @@ ID    Severity  Failing case                                          Fix       
 15    serious   A core reset shorter than one APB period is missed    The reset sets a notice that it does not clear, and   reset_access (short
                 by the APB side, so the access hangs or a request     which falls only after the APB side has acknowledged  resets of 2 to 4 cycles
                 from before the reset is performed after it.          it. The APB side ends every access with PSLVERR       at every clk edge of an
-                                                                      while it sees the notice, and the core is ready       access)
-                                                                      again only after the acknowledge has fallen and the
-                                                                      request is seen low (section 3.1, from release
-                                                                      1.2).
+                                                                      while it sees the notice, and the core is ready       access); reset-handshake
+                                                                      again only after the acknowledge has fallen and the   (apb_clk stopped, a
+                                                                      request is seen low (section 3.1, from release        second core reset, an
+                                                                      1.2).                                                 APB reset)
 16    serious   A short last block misses the 26-cycle limit, and     A partial last block is a framing error and passes    framing
                 its result overwrites the previous block's.           uncorrected. Two block results are kept in flight.
 17    serious   An event crossing a block boundary is scored against  A candidate must flip only positions inside one       events

@@ -93,14 +93,14 @@ register's midway arrival, the measure of the skew check in
 of ``eepp_full`` at SS, each with the parasitics extracted beside it, and
 on ``4_cts`` with placement parasitics (``SKEW_PARASITICS=placement``):
 
-===========  ============  =========  =======================================
-Database     Arrivals (ps) Skew (ps)  Registers within 5 ps of the latest
-===========  ============  =========  =======================================
-``4_cts``    226.0–284.7   58.7       314, in 22 LMS entries (not entry 14)
-``5_route``  225.8–303.9   78.2       40, all in LMS entry 14
-``5_eco``    225.6–304.2   78.6       29, all in LMS entry 14
-``6_final``  225.6–304.2   78.6       29, all in LMS entry 14
-===========  ============  =========  =======================================
+===========  =============  =========  =======================================
+Database     Arrivals (ps)  Skew (ps)  Registers within 5 ps of the latest
+===========  =============  =========  =======================================
+``4_cts``    226.0–284.7    58.7       314, in 22 LMS entries (not entry 14)
+``5_route``  225.8–303.9    78.2       40, all in LMS entry 14
+``5_eco``    225.6–304.2    78.6       29, all in LMS entry 14
+``6_final``  225.6–304.2    78.6       29, all in LMS entry 14
+===========  =============  =========  =======================================
 
 The ``6_final`` figure equals the skew check's. The arrivals by the first
 part of the register's name, at ``4_cts`` and ``6_final``:
