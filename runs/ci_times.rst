@@ -35,13 +35,16 @@ f3f4e45    11     15          nothing                                      1,307
 1d01017    11     4           two sign-off runs and make signoff (r26)     1,845 s (31 min)   1,630 s      bench 741 s         r26
 399912f    11     --          not recorded                                 1,446 s (24 min)   --           --                  --
 e162958    12     --          nothing                                      1,374 s (23 min)   1,298 s      bench 138 s         r27
+201df8c    12     --          nothing                                      1,371 s (23 min)   1,290 s      bench 136 s         r27
 =========  =====  ==========  ===========================================  =================  ===========  ==================  ======
 
 The runs up to ``11f7c08`` had 9 steps. ``b3730ab`` and ``97acff2`` had
 10, with ``sdc-order``, and from ``8cd30d4`` the ECO's bench took the
 place of ``sdc-order``. The proofs of the two-cycle paths (``make
 prove``) made 11 from ``e201484`` on, and the simulation of a core reset
-with ``apb_clk`` stopped (``reset-stop``) 12 from ``e162958`` on. The time
+with ``apb_clk`` stopped (``reset-stop``) 12 from ``e162958`` on. From
+``201df8c`` that step is ``reset-handshake``, with two more groups of
+cases and three faults. The time
 of ``399912f`` is the one that the CI service reported on landing. Commit ``97acff2`` differs from
 ``b3730ab`` only in documents and a test comment. The runs with a record
 were made on a clean checkout. The runs on ``8cd30d4``, ``b59d2f8`` and ``91a9777``

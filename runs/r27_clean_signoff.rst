@@ -208,4 +208,7 @@ CI
 ``.ci/run`` on a clean clone of ``e162958``, with the default threads and
 nothing else running, passed 12 of 12 steps in 1,374 s. Placement took
 1,298 s, and ``reset-stop`` with its fault 2 s (the step that
-``reset-handshake`` replaced in the next commits).
+``reset-handshake`` replaced in the next commits). On a clean clone of
+``201df8c``, with ``reset-handshake`` and its three faults, it passed 12 of
+12 steps in 1,371 s, with nothing else running; ``reset-handshake`` took
+11 s.
