@@ -130,9 +130,12 @@ Registers              Count   4_cts (ps)   6_final (ps)
   insertion delay at SS (328.0 ps). Its two lower buffer stages take
   37.5 and 28.2 ps on the early path.
 - Entry 14 becomes the late end at first routing (``5_route``), not in the
-  routed-database rounds. Why its subtree slows more than the other
-  entries' once routed (the tree is sized for M5 wires, and which layers
-  its nets took was not read) was not found.
+  routed-database rounds. ``scripts/clock_net_layers.tcl`` on the
+  development build's ``6_final`` shows that the gated subtrees of all 32
+  LMS entries have 13 nets and 715 to 840 um of routed wire each, about
+  35% of it on M3 (entry 14: 807 um, 307 um on M3), so entry 14's subtree
+  is neither longer nor lower than the others'. What makes it slower once
+  routed, such as the nets above its gate, was not traced.
 
 The 38.4 ps that run r26 quoted for the tree stage is the clock balance
 pass's own spread of late arrivals, read before the capture gates are
